@@ -6,7 +6,8 @@
 // edges ahead of the bank queues: the copy's maximum M in the cycle after the
 // strip end says that the last data write reaches memory M edges after that cycle.
 // The bank writes the map word and valid flag one edge after the data, so the
-// timer counts one edge more.
+// timer counts one edge more. The maximum arrives as a thermometer, and the timer
+// keeps that form and counts down by shifting.
 module disp_half_control
   import disp_pkg::*;
 (
@@ -17,7 +18,7 @@ module disp_half_control
   input  logic                                  strip_start,
   input  logic                                  strip_first,
   input  logic                                  strip_end,
-  input  logic [2:0]                            occupancy_max,
+  input  logic [6:0]                            occupancy_level,
   output logic                                  fill_ready,
   output logic                                  fill_half,
 
@@ -41,16 +42,16 @@ module disp_half_control
   logic [1:0]      table_index;
   logic [1:0]      first;
   logic [1:0]      land_load;
-  logic [1:0][2:0] land_count;
+  logic [1:0][7:0] land_timer;
   logic [1:0]      landing;
   logic [1:0]      free_next;
-  logic [1:0]      read_next;
+  logic [1:0]      read_held;
   logic            fill_half_next;
   logic            read_half_next;
 
   // Half states
   for (genvar half = 0; half < 2; half++) begin : g_landing
-    assign landing[half] = state[half] == HALF_LAND && !land_load[half] && land_count[half] == '0;
+    assign landing[half] = state[half] == HALF_LAND && !land_load[half] && !land_timer[half][0];
   end
 
   always_comb begin
@@ -75,14 +76,14 @@ module disp_half_control
     end
   end
 
-  // Ready flags for the next cycle. The strip events come late in the cycle, so they
-  // only select between results formed without them.
+  // Ready flags for the next cycle. The strip events and the release come late in
+  // the cycle, so they only select between results formed without them.
   for (genvar half = 0; half < 2; half++) begin : g_ready
     logic released;
 
     assign released = release_accept & (read_half == 1'(half));
     assign free_next[half] = state[half] == HALF_FREE | released;
-    assign read_next[half] = landing[half] | (state[half] == HALF_READ & ~released);
+    assign read_held[half] = landing[half] | (state[half] == HALF_READ);
   end
 
   assign fill_half_next = fill_half ^ strip_end;
@@ -100,24 +101,24 @@ module disp_half_control
       fill_half <= fill_half_next;
       read_half <= read_half_next;
       fill_ready <= strip_end ? free_next[~fill_half] : free_next[fill_half] & ~strip_start;
-      read_ready <= read_next[read_half_next];
+      read_ready <= release_accept ? read_held[~read_half] : read_held[read_half];
     end
   end
 
-  // Landing timers, loaded in the cycle after the strip end
+  // Landing timers, loaded in the cycle after the strip end with M + 1 edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_load <= '0;
-      land_count <= '0;
+      land_timer <= '0;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (strip_end && fill_half == 1'(half)) begin
           land_load[half] <= 1'b1;
         end else if (land_load[half]) begin
           land_load[half] <= 1'b0;
-          land_count[half] <= occupancy_max + 3'd1;
-        end else if (land_count[half] != '0) begin
-          land_count[half] <= land_count[half] - 3'd1;
+          land_timer[half] <= {occupancy_level, 1'b1};
+        end else begin
+          land_timer[half] <= land_timer[half] >> 1;
         end
       end
     end

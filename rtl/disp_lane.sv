@@ -1,6 +1,8 @@
 // Two-entry input buffer of one token lane. A strip beat is written into the free
 // entry together with its routing fields, whose experts are decoded to one-hot
 // selects on the way in, and the older entry is the head shown to the rank unit.
+// The head's valid, last flag and selects are also kept in a register of their own,
+// loaded with the next cycle's head, so that the rank unit's loop starts from flops.
 // Ready is registered from the entries that will be free in the next cycle, so it
 // never waits on the rank decision within a cycle.
 module disp_lane
@@ -37,7 +39,9 @@ module disp_lane
   logic                        write_pointer;
   logic                        read_pointer;
   logic [1:0]                  valid_next;
+  logic                        read_pointer_next;
   logic                        room_next;
+  logic [1:0]                  written;
   logic [EXPERTS-1:0]          select0;
   logic [EXPERTS-1:0]          select1;
   logic [1:0]                  entry_last;
@@ -47,6 +51,11 @@ module disp_lane
   logic [1:0][GATE_BITS-1:0]   entry_gate0;
   logic [1:0][GATE_BITS-1:0]   entry_gate1;
   logic [1:0][DATA_BITS-1:0]   entry_data;
+  logic [1:0]                  next_last;
+  logic [1:0][EXPERTS-1:0]     next_select0;
+  logic [1:0][EXPERTS-1:0]     next_select1;
+  logic                        head_load;
+  logic                        head_gated_clk;
 
   // Expert selects, the second dropped when it repeats the first
   assign select0 = EXPERTS'(1) << route_expert0;
@@ -64,7 +73,8 @@ module disp_lane
     logic [GATE_BITS-1:0]   stored_gate1;
     logic [DATA_BITS-1:0]   stored_data;
 
-    assign load = push & (write_pointer == 1'(place));
+    assign written[place] = push & (write_pointer == 1'(place));
+    assign load = written[place];
 
     disp_clock_gate u_gate (
       .clk         (clk),
@@ -95,7 +105,7 @@ module disp_lane
   // Occupancy after this edge
   always_comb begin
     for (int place = 0; place < 2; place++) begin
-      valid_next[place] = (valid[place] & ~(pop & (read_pointer == 1'(place)))) | (push & (write_pointer == 1'(place)));
+      valid_next[place] = (valid[place] & ~(pop & (read_pointer == 1'(place)))) | written[place];
     end
   end
 
@@ -111,16 +121,46 @@ module disp_lane
     end else begin
       valid <= valid_next;
       write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
+      read_pointer <= read_pointer_next;
       ready <= early_rst_n & (next_routing | (next_strip & room_next));
     end
   end
 
-  // Head
-  assign head_valid = valid[read_pointer];
-  assign head_last = entry_last[read_pointer];
-  assign head_select0 = entry_select0[read_pointer];
-  assign head_select1 = entry_select1[read_pointer];
+  // Head of the next cycle for the rank unit. The pop comes late in the cycle, so it
+  // only selects between the two entries as they stand after this edge.
+  assign read_pointer_next = read_pointer ^ pop;
+
+  for (genvar place = 0; place < 2; place++) begin : g_next
+    assign next_last[place] = written[place] ? last : entry_last[place];
+    assign next_select0[place] = written[place] ? select0 : entry_select0[place];
+    assign next_select1[place] = written[place] ? select1 : entry_select1[place];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= valid_next[read_pointer_next];
+    end
+  end
+
+  // The head fields can change only while an entry is held or written
+  assign head_load = push | head_valid;
+
+  disp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_gated_clk)
+  );
+
+  always_ff @(posedge head_gated_clk) begin
+    head_last <= next_last[read_pointer_next];
+    head_select0 <= next_select0[read_pointer_next];
+    head_select1 <= next_select1[read_pointer_next];
+  end
+
+  // Payload head for the crossbar
   assign head_token = entry_token[read_pointer];
   assign head_gate0 = entry_gate0[read_pointer];
   assign head_gate1 = entry_gate1[read_pointer];

@@ -38,7 +38,7 @@ module disp_rank
   output logic                                  strip_start,
   output logic                                  strip_first,
   output logic                                  strip_end,
-  output logic [2:0]                            occupancy_max,
+  output logic [6:0]                            occupancy_level,
 
   // crossbar
   output logic                                  first_lane,
@@ -292,11 +292,12 @@ module disp_rank
     end
   end
 
+  // Largest copy as a thermometer: bit k-1 is set when some copy holds k or more
   always_comb begin
-    occupancy_max = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (occupancy[bank] > occupancy_max) begin
-        occupancy_max = occupancy[bank];
+    occupancy_level = '0;
+    for (int level = 1; level < 8; level++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        occupancy_level[level-1] = occupancy_level[level-1] | (occupancy[bank] >= 3'(level));
       end
     end
   end

@@ -56,6 +56,10 @@ module disp_registers
   logic                                protocol_clear;
   logic [1:0]                          protocol_add;
   logic [15:0]                         protocol_count;
+  logic                                drop_pending;
+  logic                                drop_load;
+  logic                                drop_gated_clk;
+  logic [EXPERTS-1:0][7:0]             drop_held;
   logic [EXPERTS-1:0][15:0]            drop_count;
   logic [31:0]                         status;
 
@@ -199,13 +203,40 @@ module disp_registers
     .count   (protocol_count)
   );
 
-  // Drop counters, one block's drops added after its scan
+  // Drops of the scanned block, held for one cycle and then cleared. The table
+  // buffer's select then ends at this register instead of running into the adders.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_pending <= 1'b0;
+    end else begin
+      drop_pending <= drop_add;
+    end
+  end
+
+  assign drop_load = drop_add | drop_pending | ~rst_n;
+
+  disp_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_gated_clk)
+  );
+
+  always_ff @(posedge drop_gated_clk) begin
+    if (!rst_n || !drop_add) begin
+      drop_held <= '0;
+    end else begin
+      drop_held <= dropped;
+    end
+  end
+
+  // Drop counters, one block's drops added two cycles after its clip
   for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_drop
     logic       clear;
     logic [7:0] add;
 
     assign clear = clear_all | (write_strobe & (address == 6'(32 + expert)));
-    assign add = drop_add ? dropped[expert] : 8'd0;
+    assign add = drop_held[expert];
 
     disp_saturating_counter #(
       .WIDTH     (16),

@@ -1,13 +1,14 @@
 // Routing fields of one lane's 64 tokens, kept as a rotating shift register. A
-// routing beat shifts its experts and gates in at the tail, and each strip beat
-// takes the head and rotates it back to the tail. After a whole strip the order is
-// where it started, so the store needs no read multiplexer.
+// routing beat is registered first and shifted in at the tail in the next cycle, and
+// each strip beat takes the head and rotates it back to the tail. After a whole strip
+// the order is where it started, so the store needs no read multiplexer.
 module disp_route_store
   import disp_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   shift,
+  input  logic                   rotate,
   input  logic                   load,
   input  logic [EXPERT_BITS-1:0] expert0,
   input  logic [EXPERT_BITS-1:0] expert1,
@@ -22,16 +23,44 @@ module disp_route_store
   localparam int FIELD_BITS = 2 * EXPERT_BITS + 2 * GATE_BITS;
 
   logic [BEATS_PER_LANE-1:0][FIELD_BITS-1:0] entry;
+  logic                                      beat_valid;
+  logic [FIELD_BITS-1:0]                     beat_fields;
+  logic                                      beat_gated_clk;
+  logic                                      shift;
   logic [FIELD_BITS-1:0]                     incoming;
   logic                                      gated_clk;
 
+  // Routing beat register. The beat's transfer is decided late in the cycle, so
+  // it reaches the 64 entries only from a flop. A strip beat of the lane always
+  // comes several cycles after its last routing beat, after the segment scan.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= load;
+    end
+  end
+
+  disp_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_gated_clk)
+  );
+
+  always_ff @(posedge beat_gated_clk) begin
+    beat_fields <= {gate1, gate0, expert1, expert0};
+  end
+
   // Tail input
-  assign incoming = load ? {gate1, gate0, expert1, expert0} : entry[0];
+  assign incoming = beat_valid ? beat_fields : entry[0];
 
   // Odd entries hold their fields inverted. The kit's flops have only a QN output,
   // so each stage then feeds the next one without an inverter.
 
-  // Every accepted beat moves the store by one place
+  // One place for each routing beat and each strip beat
+  assign shift = beat_valid | rotate;
+
   disp_clock_gate u_gate (
     .clk         (clk),
     .enable      (shift),

@@ -13,12 +13,9 @@ module disp_saturating_counter #(
 
   logic             load;
   logic             gated_clk;
-  logic [WIDTH-1:0] base;
   logic [WIDTH:0]   sum;
 
-  // Clear first, then add the events of the same cycle
-  assign base = clear ? '0 : count;
-  assign sum = {1'b0, base} + (WIDTH + 1)'(add);
+  assign sum = {1'b0, count} + (WIDTH + 1)'(add);
 
   assign load = clear | (|add) | ~rst_n;
 
@@ -32,6 +29,9 @@ module disp_saturating_counter #(
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       count <= '0;
+    end else if (clear) begin
+      // Clear first, then add the events of the same cycle
+      count <= WIDTH'(add);
     end else if (sum[WIDTH]) begin
       count <= '1;
     end else begin

@@ -1,8 +1,8 @@
 // Segment scan of one block, five cycles after the routing phase. The two lane
-// counts are summed, clipped at the capacities as they stand in the cycle after the
-// start, and each expert's clipped count, drops and padded rows go into the free
-// table buffer. A Sklansky prefix over the 32 row counts then gives each segment's
-// start row, and the table is loaded into the rank unit once the lanes are empty.
+// counts are summed and clipped at the capacities sampled at the start, and each
+// expert's clipped count, drops and padded rows go into the free table buffer. A
+// Sklansky prefix over the 32 row counts then gives each segment's start row, and
+// the table is loaded into the rank unit once the lanes are empty.
 module disp_segment_scan
   import disp_pkg::*;
 (
@@ -42,8 +42,8 @@ module disp_segment_scan
   logic                              load_pending;
   logic [EXPERTS-1:0][7:0]           total;
   logic [EXPERTS-1:0][7:0]           limit;
+  logic [EXPERTS-1:0][7:0]           held_limit;
   logic                              sample_gated_clk;
-  logic [EXPERTS-1:0][8:0]           excess;
   logic [PREFIX-1:0][4:0]            held_rows;
   logic                              rows_gated_clk;
   logic [PREFIX-1:0][ROW_BITS-1:0]   level0;
@@ -93,7 +93,8 @@ module disp_segment_scan
   // The drops stand in the table buffer in the cycle after the clip
   assign drop_add = rows_valid;
 
-  // Stage 1: totals
+  // Stage 1: totals and limits. The limits are copied from the registers here,
+  // so that the clip starts from flops next to it.
   disp_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (scan_start),
@@ -102,23 +103,27 @@ module disp_segment_scan
   );
 
   for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_total
+    assign limit[expert] = !expert_enable[expert] ? 8'd0 : capacity[expert][7] ? 8'd128 : capacity[expert];
+
     always_ff @(posedge sample_gated_clk) begin
       total[expert] <= 8'(lane0_counts[expert]) + 8'(lane1_counts[expert]);
+      held_limit[expert] <= limit[expert];
     end
   end
 
-  // Stage 2: clip and pad, written straight into the table buffer. The
-  // capacities are read here rather than copied at the start, which saves a
-  // 256-bit copy, so they are sampled in this cycle.
+  // Stage 2: clip and pad, written straight into the table buffer. Both
+  // candidates are padded beside the compare, which then only selects.
   for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_clip
-    logic over;
+    logic       over;
+    logic [4:0] total_rows;
+    logic [4:0] limit_rows;
 
-    assign limit[expert] = !expert_enable[expert] ? 8'd0 : capacity[expert][7] ? 8'd128 : capacity[expert];
-    assign excess[expert] = {1'b0, total[expert]} - {1'b0, limit[expert]};
-    assign over = ~excess[expert][8] & (excess[expert] != 9'd0);
-    assign clipped[expert] = over ? limit[expert] : total[expert];
-    assign dropped[expert] = over ? excess[expert][7:0] : 8'd0;
-    assign rows[expert] = clipped[expert][7:3] + 5'(|clipped[expert][2:0]);
+    assign over = total[expert] > held_limit[expert];
+    assign total_rows = total[expert][7:3] + 5'(|total[expert][2:0]);
+    assign limit_rows = held_limit[expert][7:3] + 5'(|held_limit[expert][2:0]);
+    assign clipped[expert] = over ? held_limit[expert] : total[expert];
+    assign dropped[expert] = over ? total[expert] - held_limit[expert] : 8'd0;
+    assign rows[expert] = over ? limit_rows : total_rows;
   end
 
   disp_clock_gate u_rows_gate (

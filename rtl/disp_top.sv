@@ -79,7 +79,6 @@ module disp_top
   logic                                routing_done;
   logic                                routing_phase;
   logic [1:0]                          protocol_events;
-  logic [1:0]                          store_shift;
   logic [1:0][EXPERT_BITS-1:0]         route_expert0;
   logic [1:0][EXPERT_BITS-1:0]         route_expert1;
   logic [1:0][GATE_BITS-1:0]           route_gate0;
@@ -121,7 +120,7 @@ module disp_top
   logic                                strip_start;
   logic                                strip_first;
   logic                                strip_end;
-  logic [2:0]                          occupancy_max;
+  logic [6:0]                          occupancy_level;
   logic                                first_lane;
   logic [BUSES-1:0]                    write_valid;
   logic [BUSES-1:0][BANK_BITS-1:0]     write_bank;
@@ -223,12 +222,11 @@ module disp_top
 
   // Per lane: routing store, input buffer, histogram
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign store_shift[lane] = accept_routing[lane] | accept_strip[lane];
-
     disp_route_store u_route_store (
       .clk          (clk),
+      .rst_n        (core_rst_n),
       .scan_en      (scan_en),
-      .shift        (store_shift[lane]),
+      .rotate       (accept_strip[lane]),
       .load         (accept_routing[lane]),
       .expert0      (lane_expert0[lane]),
       .expert1      (lane_expert1[lane]),
@@ -348,7 +346,7 @@ module disp_top
     .strip_start        (strip_start),
     .strip_first        (strip_first),
     .strip_end          (strip_end),
-    .occupancy_max      (occupancy_max),
+    .occupancy_level    (occupancy_level),
     .first_lane         (first_lane),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
@@ -357,22 +355,22 @@ module disp_top
 
   // Half ownership
   disp_half_control u_half_control (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .strip_start    (strip_start),
-    .strip_first    (strip_first),
-    .strip_end      (strip_end),
-    .occupancy_max  (occupancy_max),
-    .fill_ready     (fill_ready),
-    .fill_half      (fill_half),
-    .fill_table     (fill_table),
-    .table_busy     (table_busy),
-    .release_accept (release_accept),
-    .read_ready     (read_ready),
-    .read_half      (read_half),
-    .read_first     (read_first),
-    .read_table     (read_table),
-    .half_state     (half_state)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .strip_start     (strip_start),
+    .strip_first     (strip_first),
+    .strip_end       (strip_end),
+    .occupancy_level (occupancy_level),
+    .fill_ready      (fill_ready),
+    .fill_half       (fill_half),
+    .fill_table      (fill_table),
+    .table_busy      (table_busy),
+    .release_accept  (release_accept),
+    .read_ready      (read_ready),
+    .read_half       (read_half),
+    .read_first      (read_first),
+    .read_table      (read_table),
+    .half_state      (half_state)
   );
 
   // Write buses
