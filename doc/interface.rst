@@ -456,8 +456,9 @@ Unused bits read as 0. Every count saturates at 0xFFFF. A write to a count clear
 whatever its data.
 
 The reset values let the design run without configuration: every expert is enabled with capacity 128,
-so nothing is dropped. Capacities and enables are sampled when a block's segment scan starts, and each
-block adds its dropped assignments to the drop counts at its scan.
+so nothing is dropped. Capacities and enables are copied into the segment scan at the edge that starts
+a block's scan, and only that copy is clipped against. Each block adds its dropped assignments to the
+drop counts three edges after its scan starts, still inside the scan.
 
 STATUS bit 4 is 1 from the start of a routing phase (after reset, or when lane 0's first beat after a
 strip is a routing beat) until both lanes have sent their 64th routing beat. Bit 5 is sticky and only
