@@ -146,6 +146,15 @@ typical-only views and are estimates.
      - 63 (scratch global route)
      -
      - 11,302 um2 (71,637 cells)
+   * - T9
+     - top
+     - placement and repair, RTL timing changes
+     - -4.2
+     - -77.6
+     - +14.1
+     -
+     -
+     - 52,240 synthesized cells
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``top_placement.rst`` (T1 to T7),

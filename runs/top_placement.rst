@@ -157,3 +157,62 @@ pass. A 125 um spine would push that past 95%, so the spine stays at 150 um (R8)
 RTL changes: the capacities and enables registered before the clip and row sums, the scan stage split,
 a shorter drop-count addition, the lane head's select vectors registered ahead of the rank loop and
 the lane inputs registered before the route store's write enable.
+
+T9: placement after the timing changes in the RTL
+-------------------------------------------------
+
+The RTL took the changes that T8 asked for. The segment scan copies the enables and capacities
+(clamped at 128) into a register of its own at the edge that starts the scan, and the clip then works
+out both row counts in parallel so that the compare only selects. The drop counters add from a
+register that holds the block's drops. Each lane has a head register (valid, last flag and the two
+expert selects) that is loaded with the next cycle's head, so the rank loop starts from flops and not
+from the skid buffer's read mux. Routing beats are registered before they shift into the route store,
+and the landing timer is a thermometer code. The flow files were those of T8.
+
+.. code-block:: text
+
+   3_3_place_gp             worst slack max -420.7   tns max -71617.7
+   3_5_place_dp             worst slack max -154.2   tns max -67403.3
+   3_6_place_repair_timing  worst slack max -4.2     tns max -77.6
+   worst slack min 14.1
+   PASS: floorplan targets held
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - T8 slack ps
+     - T9 slack ps
+   * - segment scan
+     - segment table
+     - -58.6
+     - better than -4.2
+   * - registers
+     - segment scan and table
+     - -58.1
+     - better than -4.2
+   * - segment scan
+     - registers (drop counts)
+     - -55.8
+     - better than -4.2
+   * - lane 1 head register
+     - rank unit
+     - -55.4 (lane 0)
+     - -4.2
+   * - ``lane1_valid``
+     - lane 1 ready
+     - -41.2 (``lane0_valid``)
+     - -1.0
+   * - segment scan ``fill_parity``
+     - crossbar row
+     -
+     - -1.4
+   * - read control
+     - ``rd_map``
+     - -16.5
+     - +3.7
+
+The top synthesizes to 52,240 cells (52,688 before) with 15,947 flops (15,210), since the new
+registers add about 740 flops and the shorter logic saves more cells than that. The bench's figures are
+unchanged (strip_cycles 74.97, read_latency 6).
