@@ -42,3 +42,88 @@ Survivors of the second run and why no port shows them:
   reaches only the memory's output register, which the next read overwrites.
 * ``disp_rank.sv``, pointer clock-gate enable under reset: every strip after a reset follows a table
   load, which reloads the pointers before they are used.
+
+Survivors after the top's timing changes
+----------------------------------------
+
+The mutants run on the RTL with limits copied at the scan start and the thermometer landing timer
+left four survivors:
+
+.. code-block:: text
+
+   note: survivor 26 (all): rtl/disp_rank.sv:197: u_rank.second_write[10] stuck at 1 in 'second_write[1 - order][0][bank] | second_write[1 - order][1][bank]', in the logic of u_rank.g_fit[1].g_bank[2].b_one
+   note: survivor 92 (control): rtl/disp_segment_scan.sv:68: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_segment_scan.load_pending
+   note: survivor 100 (control): rtl/disp_rank.sv:412: u_registers.g_drop[0].u_counter.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_rank.g_pointer[4].row_state
+   note: survivor 109 (control): rtl/disp_bank.sv:95: u_bank3.bank_rst_n stuck at 1 in 'if (!bank_rst_n) begin', in the logic of u_bank3.request_valid
+
+In the mutated netlist, 92 holds ``load_pending`` at 0 in every cycle, 100 never resets
+``row_state`` of expert 4, and 109 lets bank 3's ``request_valid`` follow ``rq_valid`` through a
+core reset. We applied each change by hand to a scratch copy of the RTL and ran the twelve runs on it.
+
+Mutant 26 adds a write to bank 2's occupancy copy in every two-token cycle in which lane 1 goes
+first. Every slot stays right, but bank 2's copy runs high, so the half lands late and some token
+pairs are split. The specification fixes the accept rule and the landing edge, so the bench now
+replays the rank and accept rules on the beats as the lanes took them, and checks for every strip of
+every run that ``rd_req_ready`` rises exactly in cycle t + 4 + M, or in the cycle after the previous
+half's release. Here t is the cycle in which the strip's last token is taken and M the largest
+occupancy copy after it. On the RTL the check holds for all 589 strips that the twelve runs land,
+and for 111 further runs (seeds 40 to 51, random initial state). The same_expert run also gained a
+block whose strips end with lane 1 going first (lane 1 three cycles late at beat 48). With the
+mutant, each of its strips becomes readable two cycles late.
+
+Mutant 92 never sets the flag that holds a finished segment table until both lane buffers are
+empty. No sender can reach that case. A block's scan starts only after lane 1's 64th routing beat,
+which comes at least 64 cycles after lane 1's last strip beat. By then the lane buffers, which hold
+at most two beats each, have long been drained, because a token waits for queue room for at most two
+cycles. A count of that case on the DUT's internal signals, in a scratch copy of the bench, found it
+zero times in the twelve runs and in 90 further seeded runs.
+
+Mutant 100 keeps expert 4's row pointer through a core reset. After a reset the lanes expect a
+routing phase, and the rank unit reloads every pointer when the block's table is loaded, before the
+first strip token reaches a lane head. The value kept through the reset is never used. The resets
+run reaches the mutant (the pointer is non-zero during a reset), but no port can show it.
+
+Mutant 109 lets bank 3 perform a row read or release that is in the request register when the banks'
+pin registers go low. It acts one cycle later, while the bank's capture stage and valid flags are
+held in reset. Only the memories' output registers change, and the next read overwrites them
+before they are used. The interface says that such a request is lost with the reset. The resets run
+now presents one row read, then one release, in each of the five cycles from the fall of ``rst_n``
+until the ready outputs fall. It checks that each is accepted, that no response comes, that both
+halves are FREE afterwards and that the next block reads right. The request of the fourth cycle
+reaches the mutant, which still survives, because no port can show it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+     - check
+   * - 26
+     - caught by same_expert, capacity, protocol and strip_end
+     - landing rule, and the lane-1-first block of same_expert
+   * - 92
+     - survives, state never reached
+     - none possible at the ports
+   * - 100
+     - survives, value never used
+     - none possible at the ports
+   * - 109
+     - survives, no output uses the stray read
+     - reset-window requests in the resets run reach it
+
+The twelve runs take 5.6 s in sign-off (``rtl_simulation_s``). ``strip_cycles`` stays at 74.97 and
+``read_latency`` at 6. The sign-off run that followed gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  coverage     3 of 3 items passed, 32 s
+   PASS  mutants      2 of 2 items passed, 355 s
+         note: survivor 92 (control): rtl/disp_segment_scan.sv:68: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_segment_scan.load_pending
+         note: survivor 100 (control): rtl/disp_rank.sv:412: u_registers.g_drop[0].u_counter.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_rank.g_pointer[4].row_state
+         note: survivor 109 (control): rtl/disp_bank.sv:95: u_bank3.bank_rst_n stuck at 1 in 'if (!bank_rst_n) begin', in the logic of u_bank3.request_valid
+
+That is 30 of 30 general mutants (before 29) and 17 of 20 control mutants. Gate-level runs were not
+made here.

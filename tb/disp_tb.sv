@@ -97,6 +97,7 @@ module disp_tb;
     localparam int CAPACITY_LIMIT = 128;
     localparam int COUNT_LIMIT = 'hFFFF;
     localparam int READ_LATENCY = 6;
+    localparam int QUEUE_DEPTH = 5;
 
     // Minimum reset lengths, in cycles of each reset's own clock
     localparam int CORE_RESET_CYCLES = 6;
@@ -253,6 +254,10 @@ module disp_tb;
     int  core_resets_ended;
     real core_reset_rise_ns;
     bit  reset_traffic;
+    int  reset_segment [$];
+    int  reset_request_cycle;
+    logic [1:0] reset_request_op;
+    bit  reset_request_taken;
     bit  lane_taken_since_reset [2];
 
     // Register-port reset schedule, in reg_clk cycles
@@ -300,6 +305,8 @@ module disp_tb;
     int  strip_first_beat_cycle [MAX_STRIPS];
     int  strip_last_beat_cycle [MAX_STRIPS];
     int  strip_ready_cycle [MAX_STRIPS];
+    int  strip_release_cycle [MAX_STRIPS];
+    int  strip_beat_cycle [MAX_STRIPS][TOKENS];
     int  inject_row [MAX_STRIPS][BANKS];
     bit  inject_map [MAX_STRIPS][BANKS];
     int  inject_outcome [MAX_STRIPS][BANKS];
@@ -326,6 +333,7 @@ module disp_tb;
     response_t expected [$];
     int        responses_checked;
     int        rows_checked;
+    int        strips_landed;
     int        measured_latency;
     bit        latency_seen;
 
@@ -837,6 +845,10 @@ module disp_tb;
       strip_first_beat_cycle[strip] = -1;
       strip_last_beat_cycle[strip] = -1;
       strip_ready_cycle[strip] = -1;
+      strip_release_cycle[strip] = -1;
+      for (int position = 0; position < TOKENS; position++) begin
+        strip_beat_cycle[strip][position] = -1;
+      end
       apply_armed(strip);
       return strip;
     endfunction
@@ -1093,10 +1105,146 @@ module disp_tb;
     endfunction
 
     // ------------------------------------------------------------------
+    // Landing model
+
+    // A strip token is at its lane head in the cycle after its transfer, or
+    // after the lane's previous token has been taken
+    function int head_cycle(input int strip, input int position, input int lane_gone [2]);
+      int transfer;
+      transfer = strip_beat_cycle[strip][position];
+      return (transfer > lane_gone[position % 2] ? transfer : lane_gone[position % 2]) + 1;
+    endfunction
+
+    function bit queues_fit(input int copy [BANKS], input int need [BANKS]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (need[bank] > QUEUE_DEPTH - (copy[bank] > 0 ? copy[bank] - 1 : 0)) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Replays the rank and accept rules on the beats as the lanes took them,
+    // from a core reset on, and checks that each half becomes readable in the
+    // cycle that the landing rule gives: the largest occupancy copy M after the
+    // strip's last token, taken in cycle t, makes rd_req_ready rise in t + 4 + M,
+    // or in the cycle after the previous half's release. A strip waits at its
+    // start for the release of the half two strips back.
+    function void check_landing(input int first_strip, input int end_strip);
+      int lane_gone [2];
+      int copy [BANKS];
+      int copy_cycle;
+      int writes [TOKENS][BANKS];
+      int need [BANKS];
+      int decision;
+      int last_taken;
+      int position;
+      int block;
+      int largest;
+      int due;
+      bit pair;
+      logic [8:0] slot;
+
+      lane_gone[0] = -1;
+      lane_gone[1] = -1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        copy[bank] = 0;
+      end
+      copy_cycle = 0;
+      last_taken = -1;
+
+      for (int strip = first_strip; strip < end_strip; strip++) begin
+        if (strip_beats_taken[strip] < TOKENS || strip_ready_cycle[strip] < 0) begin
+          break;
+        end
+
+        // Queue places of each token
+        block = strip_block[strip];
+        for (int token = 0; token < TOKENS; token++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            writes[token][bank] = 0;
+          end
+        end
+        for (int row = 0; row < ROWS; row++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            slot = block_slot[block][row][bank];
+            if (slot[8]) begin
+              writes[int'(slot[6:0])][bank]++;
+            end
+          end
+        end
+
+        decision = last_taken + 1;
+        if (strip >= first_strip + 2 && strip_release_cycle[strip - 2] + 1 > decision) begin
+          decision = strip_release_cycle[strip - 2] + 1;
+        end
+
+        // Token A, then B with it when B is at its head and both fit
+        position = 0;
+        while (position < TOKENS) begin
+          if (head_cycle(strip, position, lane_gone) > decision) begin
+            decision = head_cycle(strip, position, lane_gone);
+          end
+          for (int bank = 0; bank < BANKS; bank++) begin
+            copy[bank] = copy[bank] > decision - copy_cycle ? copy[bank] - (decision - copy_cycle) : 0;
+            need[bank] = writes[position][bank];
+          end
+          copy_cycle = decision;
+
+          if (!queues_fit(copy, need)) begin
+            decision++;
+            continue;
+          end
+
+          pair = 0;
+          if (position < TOKENS - 1 && head_cycle(strip, position + 1, lane_gone) <= decision) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+              need[bank] += writes[position + 1][bank];
+            end
+            pair = queues_fit(copy, need);
+          end
+          if (!pair) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+              need[bank] = writes[position][bank];
+            end
+          end
+
+          for (int bank = 0; bank < BANKS; bank++) begin
+            copy[bank] = (copy[bank] > 0 ? copy[bank] - 1 : 0) + need[bank];
+          end
+          copy_cycle = decision + 1;
+          lane_gone[position % 2] = decision;
+          if (pair) begin
+            lane_gone[(position + 1) % 2] = decision;
+          end
+          last_taken = decision;
+          position += pair ? 2 : 1;
+          decision++;
+        end
+
+        // Readable from t + 4 + M, in read order
+        largest = 0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          largest = copy[bank] > largest ? copy[bank] : largest;
+        end
+        due = last_taken + 4 + largest;
+        if (strip > first_strip && strip_release_cycle[strip - 1] + 1 > due) begin
+          due = strip_release_cycle[strip - 1] + 1;
+        end
+        if (strip_ready_cycle[strip] != due) begin
+          fail($sformatf("strip %0d (block %0d strip %0d) became readable in cycle %0d, the landing rule gives %0d (last token in cycle %0d, largest copy %0d)",
+                         strip, block, strip_number[strip], strip_ready_cycle[strip], due, last_taken, largest));
+        end
+        strips_landed++;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
     // Core clock domain, driven and sampled at the falling edge
 
     function void flush_for_core_reset();
       core_resets_begun++;
+      reset_segment.push_back(strips_pushed);
       for (int lane = 0; lane < 2; lane++) begin
         lane_queue[lane].delete();
         lane_presenting[lane] = 0;
@@ -1182,6 +1330,7 @@ module disp_tb;
             strip_first_beat_cycle[strip] = cycle;
           end
           strip_last_beat_cycle[strip] = cycle;
+          strip_beat_cycle[strip][int'(item.position)] = cycle;
           strip_beats_taken[strip]++;
         end
       end
@@ -1195,11 +1344,18 @@ module disp_tb;
       if (reset_now) begin
         rd_req_valid = reset_traffic;
         rd_req_op = OP_TABLE;
+        if (reset_request_cycle >= 0) begin
+          rd_req_valid = cycle == core_reset_begin + reset_request_cycle;
+          rd_req_op = reset_request_op;
+        end
         rd_req_row = 6'(next_random(RANDOM_JUNK));
-        if (reset_traffic && ready) begin
+        if (rd_req_valid && ready) begin
+          if (reset_request_cycle >= 0) begin
+            reset_request_taken = 1;
+          end
           item.due = 32'(cycle + READ_LATENCY);
           item.accepted = 32'(cycle);
-          item.op = OP_TABLE;
+          item.op = rd_req_op;
           item.row = 0;
           item.strip = 0;
           item.tolerant = 1'b1;
@@ -1250,6 +1406,9 @@ module disp_tb;
         item.tolerant = read_strip >= strips_pushed;
         expected.push_back(item);
         if (read_request.op == OP_RELEASE) begin
+          if (read_strip < strips_pushed) begin
+            strip_release_cycle[read_strip] = cycle;
+          end
           read_strip++;
         end
         read_presenting = 0;
@@ -1825,6 +1984,9 @@ module disp_tb;
 
     task run_same_expert();
       int paired;
+      int shifted;
+      int strip;
+      beat_t item;
       int lockstep;
       int span;
       read_mode = READ_USED;
@@ -1839,6 +2001,30 @@ module disp_tb;
         end
       end
       push_block(paired, 4);
+
+      // The same routing with lane 1 three cycles late at beat 48 of every strip,
+      // so that each strip ends on pairs of lane 1 beat i with lane 0 beat i + 1
+      // and the accept rule runs on the copies of that order. No bank takes more
+      // than two writes in four cycles, so the landing check expects each half to
+      // be readable 7 cycles after lane 1's last beat.
+      shifted = new_block();
+      for (int position = 0; position < TOKENS; position++) begin
+        set_pair(shifted, position, int'(block_expert0[paired][position]), int'(block_expert1[paired][position]));
+      end
+      build_block(shifted);
+      push_routing(shifted);
+      for (int number = 0; number < 4; number++) begin
+        strip = new_strip(shifted) - block_first_strip[shifted];
+        for (int beat = 0; beat < BEATS; beat++) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            item = strip_beat(shifted, strip, lane, beat);
+            if (lane == 1 && beat == 48) begin
+              item.gap = 3;
+            end
+            lane_queue[lane].push_back(item);
+          end
+        end
+      end
 
       // Four writes into one bank in every other token pair, however the lanes
       // pair up. Experts 3, 9, 14 and 20 share a rank in each group of four tokens,
@@ -2443,6 +2629,38 @@ module disp_tb;
         push_block(block, 1);
         wait_quiet();
       end
+
+      // A row read, then a release, accepted in each cycle from the pin's fall
+      // until the ready outputs fall, and lost with the reset. The one accepted
+      // in the fourth cycle is still in the request register when the banks'
+      // pin registers go low.
+      for (int window = 0; window < 10; window++) begin
+        read_mode = READ_MANUAL;
+        block = new_block();
+        routing_uniform(block);
+        push_block(block, 2);
+        strip = block_first_strip[block];
+        wait_landed(strip);
+        while (!finished && strip_beats_taken[strip + 1] < 40) begin
+          @(clock_rise);
+        end
+        reset_request_op = window < 5 ? OP_ROW : OP_RELEASE;
+        reset_request_cycle = window % 5;
+        reset_request_taken = 0;
+        schedule_core_reset(CORE_RESET_CYCLES, 0);
+        wait_core_reset_over();
+        if (!reset_request_taken) begin
+          fail($sformatf("the %s request %0d cycles after rst_n fell was not accepted", op_name(reset_request_op), reset_request_cycle));
+        end
+        reset_request_cycle = -1;
+        check_status(32'h10, 32'h3F);
+
+        read_mode = READ_ALL;
+        block = new_block();
+        routing_uniform(block);
+        push_block(block, 1);
+        wait_quiet();
+      end
     endtask
 
     // In test mode rst_n acts from the pin. The synchronizer is left out, so the
@@ -2807,8 +3025,11 @@ module disp_tb;
         return;
       end
       finished = 1;
-      $display("run %s: %0d strips sent, %0d responses checked (%0d rows), %0d register transfers, %0d cycles",
-               test_name, strips_pushed, responses_checked, rows_checked, register_transfers, cycle);
+      for (int segment = 0; segment < reset_segment.size(); segment++) begin
+        check_landing(reset_segment[segment], segment + 1 < reset_segment.size() ? reset_segment[segment + 1] : strips_pushed);
+      end
+      $display("run %s: %0d strips sent, %0d responses checked (%0d rows), %0d landings checked, %0d register transfers, %0d cycles",
+               test_name, strips_pushed, responses_checked, rows_checked, strips_landed, register_transfers, cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -2860,6 +3081,12 @@ module disp_tb;
       core_resets_ended = 0;
       core_reset_rise_ns = 0.0;
       reset_traffic = 0;
+      reset_segment.delete();
+      reset_segment.push_back(0);
+      reset_request_cycle = -1;
+      reset_request_op = OP_TABLE;
+      reset_request_taken = 0;
+      strips_landed = 0;
       reg_reset_begin = 0;
       reg_reset_finish = POWER_UP_REG_CYCLES;
       reg_reset_offset = 0;
