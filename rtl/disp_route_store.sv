@@ -1,7 +1,8 @@
 // Routing fields of one lane's 64 tokens, kept as a rotating shift register. A
 // routing beat is registered first and shifted in at the tail in the next cycle, and
-// each strip beat takes the head and rotates it back to the tail. After a whole strip
-// the order is where it started, so the store needs no read multiplexer.
+// each strip beat takes the head and rotates it back to the tail one edge later. After
+// a whole strip the order is where it started, so the store reads only its first two
+// entries.
 module disp_route_store
   import disp_pkg::*;
 (
@@ -26,8 +27,10 @@ module disp_route_store
   logic                                      beat_valid;
   logic [FIELD_BITS-1:0]                     beat_fields;
   logic                                      beat_gated_clk;
+  logic                                      rotate_pending;
   logic                                      shift;
   logic [FIELD_BITS-1:0]                     incoming;
+  logic [FIELD_BITS-1:0]                     head;
   logic                                      gated_clk;
 
   // Routing beat register. The beat's transfer is decided late in the cycle, so
@@ -52,6 +55,17 @@ module disp_route_store
     beat_fields <= {gate1, gate0, expert1, expert0};
   end
 
+  // Strip beat register. The clock gates of the 64 entries stand at the leaves of
+  // their tree, so their enable must come from flops and not from the lane port.
+  // The head then reads the second entry until the delayed rotation has happened.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_pending <= 1'b0;
+    end else begin
+      rotate_pending <= rotate;
+    end
+  end
+
   // Tail input
   assign incoming = beat_valid ? beat_fields : entry[0];
 
@@ -59,7 +73,7 @@ module disp_route_store
   // so each stage then feeds the next one without an inverter.
 
   // One place for each routing beat and each strip beat
-  assign shift = beat_valid | rotate;
+  assign shift = beat_valid | rotate_pending;
 
   disp_clock_gate u_gate (
     .clk         (clk),
@@ -75,10 +89,11 @@ module disp_route_store
     entry[BEATS_PER_LANE-1] <= ~incoming;
   end
 
-  // Head fields
-  assign head_expert0 = entry[0][0 +: EXPERT_BITS];
-  assign head_expert1 = entry[0][EXPERT_BITS +: EXPERT_BITS];
-  assign head_gate0 = entry[0][2*EXPERT_BITS +: GATE_BITS];
-  assign head_gate1 = entry[0][2*EXPERT_BITS+GATE_BITS +: GATE_BITS];
+  // Head fields, from the second entry (held inverted) while a rotation is pending
+  assign head = rotate_pending ? ~entry[1] : entry[0];
+  assign head_expert0 = head[0 +: EXPERT_BITS];
+  assign head_expert1 = head[EXPERT_BITS +: EXPERT_BITS];
+  assign head_gate0 = head[2*EXPERT_BITS +: GATE_BITS];
+  assign head_gate1 = head[2*EXPERT_BITS+GATE_BITS +: GATE_BITS];
 
 endmodule
