@@ -119,7 +119,8 @@ $(bank_stamps)/cts.done: $(bank_stamps)/cts.sum
 
 # Global route with repair, then detailed route and filler
 $(bank_stamps)/grt.sum: $(bank_stamps)/cts.done FORCE
-	$(call content_stamp,$(bank_config) $(bank_route_config) $(bank_stamps)/cts.sum,$(bank_dont_use))
+	$(call content_stamp,$(bank_config) $(bank_route_config) $(bank_stamps)/cts.sum \
+	  flow/disp_bank/grt_repair.tcl,$(bank_dont_use))
 
 $(bank_stamps)/grt.done: $(bank_stamps)/grt.sum
 	$(call bank_orfs,$(bank_dont_use)) do-5_1_grt
@@ -157,13 +158,13 @@ $(bank_stamps)/eco.done: $(bank_stamps)/eco.sum
 	$(bank_eco) do-gds
 	touch $@
 
-# Abstract of the routed bank for the top, one corner per session
-$(bank_stamps)/views.sum: $(bank_stamps)/final.done FORCE
-	$(call content_stamp,$(bank_stamps)/final.sum flow/disp_bank/views.tcl constraints/disp_bank.sdc,)
+# Abstract of the routed bank after its ECO for the top, one corner per session
+$(bank_stamps)/views.sum: $(bank_stamps)/eco.done FORCE
+	$(call content_stamp,$(bank_stamps)/eco.sum flow/disp_bank/views.tcl constraints/disp_bank.sdc,)
 
 $(bank_stamps)/views.done: $(bank_stamps)/views.sum
 	for corner in slow fast typical; do \
-	  $(call bank_orfs,$(bank_dont_use)) run CORNERS=$$corner \
+	  $(bank_eco) run CORNERS=$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/disp_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 	touch $@
@@ -182,6 +183,7 @@ bank-clean:
 # Top level, protocol models and continuous integration
 
 include flow/disp_top.mk
+include scripts/checks.mk
 
 .PHONY: model ci ci-function ci-bank ci-top
 

@@ -67,7 +67,11 @@ set register_reset [get_ports reg_rst_n]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat \
   $lane_inputs $read_inputs $register_inputs \
   $core_test_inputs $register_test_inputs $core_reset $register_reset]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports { clk reg_clk }]
+# The top's timing views are written without the clocks' driver, which the
+# model would otherwise count into every arc
+if { ![info exists ::env(TOP_TIMING_VIEWS)] } {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports { clk reg_clk }]
+}
 set_load 5.0 $lane_outputs
 set_load 10.0 $read_outputs
 set_load 5.0 $register_outputs
@@ -112,18 +116,26 @@ set_input_delay {*}$register_boundary -min 0.0 $register_inputs
 set_output_delay {*}$register_boundary -max $register_budget $register_outputs
 set_output_delay {*}$register_boundary -min 0.0 $register_outputs
 
-# Scan, test and reset ports at 30% of their clock's period
+# Scan and test ports at 30% of their clock's period
 set core_test_budget [expr { 0.3 * $core_period }]
 set register_test_budget [expr { 0.3 * $register_period }]
-set_input_delay {*}$core_boundary -max $core_test_budget [concat $core_test_inputs $core_reset]
-set_input_delay {*}$core_boundary -min 0.0 [concat $core_test_inputs $core_reset]
+set_input_delay {*}$core_boundary -max $core_test_budget $core_test_inputs
+set_input_delay {*}$core_boundary -min 0.0 $core_test_inputs
 set_output_delay {*}$core_boundary -max $core_test_budget $core_test_outputs
 set_output_delay {*}$core_boundary -min 0.0 $core_test_outputs
-set_input_delay {*}$register_boundary -max $register_test_budget \
-  [concat $register_test_inputs $register_reset]
-set_input_delay {*}$register_boundary -min 0.0 [concat $register_test_inputs $register_reset]
+set_input_delay {*}$register_boundary -max $register_test_budget $register_test_inputs
+set_input_delay {*}$register_boundary -min 0.0 $register_test_inputs
 set_output_delay {*}$register_boundary -max $register_test_budget $register_test_outputs
 set_output_delay {*}$register_boundary -min 0.0 $register_test_outputs
+
+# Reset ports at 30% of their clock's period, from the clock's edge at the
+# pin. A reset pin has no relation to the tree, and its paths are bounded
+# below with clock latency left out, which a reference pin's arrival (880 ps
+# at SS after the tree) would otherwise add to the pin's own delay.
+set_input_delay -clock clk -max $core_test_budget $core_reset
+set_input_delay -clock clk -min 0.0 $core_reset
+set_input_delay -clock reg_clk -max $register_test_budget $register_reset
+set_input_delay -clock reg_clk -min 0.0 $register_reset
 
 # Crossings between clk and reg_clk. Each is bounded by one core period with
 # clock latency left out, and has no hold check, because its two ends share no

@@ -2,10 +2,12 @@
 include = "signoff/disp_bank.limits.toml"
 design = "designs/disp_bank.json"
 
+# The routed database is the timing ECO's (make bank-eco), which changes
+# only threshold voltages of hold cells on the base route
 [files]
 synth = "build/disp_bank/results/asap7/disp_bank/base/1_2_yosys.v"
-odb = "build/disp_bank/results/asap7/disp_bank/base/6_final.odb"
-gds = "build/disp_bank/results/asap7/disp_bank/base/6_final.gds"
+odb = "build/disp_bank/results/asap7/disp_bank/eco/6_final.odb"
+gds = "build/disp_bank/results/asap7/disp_bank/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

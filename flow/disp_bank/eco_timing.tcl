@@ -1,5 +1,4 @@
-# Timing ECO on the routed bank: slew repair, and delay cells on
-# setup-failing paths made smaller while their endpoints keep hold
+# Timing ECO on the routed bank that keeps every placed cell's footprint
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,12 +9,17 @@ set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $base/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# Pins of every net and master of every cell, to find what the ECO touches
+# Pins of every net, to find the nets whose wiring the ECO changes
 proc net_pins { block } {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -27,17 +31,14 @@ proc net_pins { block } {
   }
   return $pins
 }
-proc cell_masters { block } {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
 set pins_before [net_pins $block]
-set masters_before [cell_masters $block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
-# Only new and resized cells may move
+# Every placed cell stays where it is. New cells go into the gaps that the
+# fillers leave, and the cells they replace keep their size.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -50,84 +51,137 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Slew against the extracted wires: each failing pin's driver one size up.
-# repair_design would judge the new wires by wire load, not by the extraction.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } {
-      lappend pins $pin
-    }
+# One new cell between a net and some of its loads, at a point in microns
+set ::eco_cells {}
+proc add_cell { master net loads x y kind } {
+  set block [ord::get_db_block]
+  set index [llength $::eco_cells]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_${kind}_$index"]
+  set output [odb::dbNet_create $block "eco_${kind}_net_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
-  return $pins
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_cells $inst
+  return $inst
 }
-proc drive_step { inst } {
-  set name [get_name [$inst cell]]
-  if { ![regexp {^(.+?)x[0-9]+f?_ASAP7_75t_(\w+)$} $name -> family threshold] } {
-    return 0
-  }
-  set area [get_property [lindex [get_lib_cells */$name] 0] area]
-  set best ""
-  set best_area 0
-  foreach other [get_lib_cells */${family}x*_ASAP7_75t_$threshold] {
-    set other_name [get_name $other]
-    if { ![regexp "^${family}x\[0-9\]+f?_" $other_name] } {
+
+# Slew against the extracted wires. A driver too weak for its whole net
+# gets a buffer beside it that takes every load. Otherwise the loads that
+# see a slow edge get a buffer of their own beside them. Either way the
+# driver keeps its size.
+set slew_limit 320.0
+set slow_loads [dict create]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+foreach line [split $text "\n"] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || [get_property $pin direction] ne "input" } {
       continue
     }
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $other_name] } {
-        set barred 1
+    dict set slow_loads [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+dict for {net_name flag} $slow_loads {
+  set net [$block findNet $net_name]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { [get_property $pin slew_max] > 0.7 * $slew_limit } {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set x [expr { double($sum_x) / [llength $loads] }]
+  set y [expr { double($sum_y) / [llength $loads] }]
+  if { $driver ne "NULL" && [get_property [sta::find_pin \
+      "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slew_max] > 0.7 * $slew_limit } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
       }
     }
-    set other_area [get_property $other area]
-    if { !$barred && $other_area > $area && ($best eq "" || $other_area < $best_area) } {
-      set best $other
-      set best_area $other_area
-    }
+    lassign [$driver getAvgXY] found x y
   }
-  if { $best eq "" } {
-    return 0
-  }
-  replace_cell $inst $best
-  puts "eco_timing: [get_full_name $inst] $name -> [get_name $best] for slew"
-  return 1
+  set cell [add_cell BUFx4f_ASAP7_75t_L $net $loads $x $y slew]
+  puts "eco_timing: [$cell getName] drives [llength $loads] loads of $net_name"
 }
-for { set round 0 } { $round < 3 } { incr round } {
-  set drivers {}
-  foreach pin_name [slew_violators] {
-    set pin [get_pins $pin_name]
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+
+# Hold below the floor: a delay cell before the input pin nearest the
+# endpoint whose setup slack can take the cell's 50 ps at the slow corner. Paths are read as names first,
+# since a changed netlist ends the timer's path objects.
+set hold_floor 1.0
+set delay_cell_setup 50.0
+set failing {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 50 \
+    -endpoint_path_count 1] {
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend failing [list [get_property $path slack] [lreverse $pins]]
+}
+foreach entry $failing {
+  lassign $entry slack pins
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || [get_property $pin direction] ne "input" } {
+      continue
     }
-  }
-  if { [dict size $drivers] == 0 } {
+    if { [get_property $pin slack_max] < $delay_cell_setup } {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    lassign [$load getAvgXY] found x y
+    set cell [add_cell HB1xp67_ASAP7_75t_R [$load getNet] [list $load] $x $y hold]
+    puts [format "eco_timing: %s before %s, hold %.1f ps" [$cell getName] $name $slack]
     break
-  }
-  dict for {name flag} $drivers {
-    drive_step [get_cells $name]
   }
 }
 
-# Hold repair put delay cells on input paths that the tree's skew leaves
-# short of setup. Each round takes the failing endpoints at the slow corner
-# and steps one delay cell on each path down a size, kept only where the
-# endpoint's setup improves and its hold stays above the floor. Paths are
-# read as names first, since a replaced cell ends the timer's path objects.
-set hold_floor 3.0
+# Setup that hold repair took: hold cells on failing paths one threshold
+# voltage lower, kept only where the endpoint's setup improves and its hold
+# stays above the floor. A cell of another threshold voltage has the same
+# footprint and pins. Sign-off read setup about 6 ps worse and
+# hold about 4 ps better than this session on the same database, hence
+# the setup target and the hold floor.
+set setup_target 8.0
+proc faster_cell { cell } {
+  if { [regexp {^((HB|BUF)\w+)_ASAP7_75t_R$} $cell -> family] } {
+    return ${family}_ASAP7_75t_L
+  }
+  if { [regexp {^((HB|BUF)\w+)_ASAP7_75t_L$} $cell -> family] } {
+    return ${family}_ASAP7_75t_SL
+  }
+  return ""
+}
 set resized 0
 for { set round 0 } { $round < 6 } { incr round } {
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-      -slack_max 0] {
+      -slack_max $setup_target] {
     set cells {}
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
-      if { [regexp {^HB[2-4]xp67_} [get_name [$inst cell]]] } {
+      if { [regexp {^hold} [get_name $inst]] && [faster_cell [get_name [$inst cell]]] ne "" } {
         lappend cells [get_full_name $inst]
       }
     }
@@ -136,18 +190,18 @@ for { set round 0 } { $round < 6 } { incr round } {
   set changes 0
   foreach entry $failing {
     lassign $entry endpoint_name cells
-    set endpoint [get_pins $endpoint_name]
+    set endpoint [sta::find_pin $endpoint_name]
     foreach name $cells {
       set inst [get_cells $name]
       set cell [get_name [$inst cell]]
-      if { ![regexp {^HB([2-4])xp67_ASAP7_75t_(\w+)$} $cell -> size threshold] } {
+      set smaller [faster_cell $cell]
+      if { $smaller eq "" } {
         continue
       }
       set setup_before [get_property $endpoint slack_max]
-      if { $setup_before >= 0 } {
+      if { $setup_before >= $setup_target } {
         break
       }
-      set smaller HB[expr { $size - 1 }]xp67_ASAP7_75t_$threshold
       replace_cell $inst [lindex [get_lib_cells */$smaller] 0]
       set setup_after [get_property $endpoint slack_max]
       set hold_after [get_property $endpoint slack_min]
@@ -165,39 +219,135 @@ for { set round 0 } { $round < 6 } { incr round } {
     break
   }
 }
-puts "eco_timing: $resized delay cells made smaller"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-
-foreach inst $locked {
-  if { [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
+# Hold still below the floor: logic cells on the hold path one threshold
+# voltage higher, kept where the endpoint's hold improves and the setup
+# slack through the cell stays above 5 ps. The cell keeps its footprint.
+proc slower_cell { cell } {
+  if { [regexp {^(SDF|DFF|ICG)} $cell] } {
+    return ""
+  }
+  if { [regexp {^(\w+)_ASAP7_75t_SL$} $cell -> family] } {
+    return ${family}_ASAP7_75t_L
+  }
+  if { [regexp {^(\w+)_ASAP7_75t_L$} $cell -> family] } {
+    return ${family}_ASAP7_75t_R
+  }
+  return ""
+}
+set slowed 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 50 \
+      -endpoint_path_count 1] {
+    set cells {}
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set inst [get_cells -of_objects [get_property $point pin]]
+      if { $inst ne "" } {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    lappend failing [list [get_full_name [get_property $path endpoint]] [lsort -unique $cells]]
+  }
+  set changes 0
+  foreach entry $failing {
+    lassign $entry endpoint_name cells
+    set endpoint [sta::find_pin $endpoint_name]
+    foreach name $cells {
+      set inst [get_cells $name]
+      set cell [get_name [$inst cell]]
+      set slower [slower_cell $cell]
+      set hold_before [get_property $endpoint slack_min]
+      if { $slower eq "" || $hold_before >= $hold_floor } {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      set hold_after [get_property $endpoint slack_min]
+      set setup_after 1e6
+      foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+        set setup_after [expr { min($setup_after, [get_property $output slack_max]) }]
+      }
+      if { $hold_after > $hold_before && $setup_after >= 5.0 } {
+        incr changes
+        puts [format "eco_timing: %s %s -> %s, hold %.1f -> %.1f ps, setup through it %.1f ps" \
+          $name $cell $slower $hold_before $hold_after $setup_after]
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    }
+  }
+  incr slowed $changes
+  if { $changes == 0 } {
+    break
   }
 }
+puts "eco_timing: [llength $::eco_cells] cells added, $resized hold cells made faster, $slowed cells made slower"
+
+# New cells into the gaps, every other cell where it was
+global_connect
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# New wiring for every net whose pins or cells changed
-set pins_after [net_pins $block]
-set masters_after [cell_masters $block]
+# Wiring to route again: every net whose pins changed, every net of a cell
+# whose master changed (a swapped master keeps its wires' shapes but not
+# their ties to its pins, which sign-off then reads as opens), and every net
+# with a shape on M1 to M3 over a new cell, since the router cannot move
+# kept wires off the new cell's pins
 set touched [dict create]
+set pins_after [net_pins $block]
 dict for {name pins} $pins_after {
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
     dict set touched $name 1
   }
 }
-dict for {name master} $masters_after {
-  if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq $master } {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
     continue
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" } {
-      dict set touched [$net getName] 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      dict set touched [[$iterm getNet] getName] 1
     }
+  }
+}
+set boxes {}
+set margin [expr { round(0.1 * $micron) }]
+foreach inst $::eco_cells {
+  set box [$inst getBBox]
+  lappend boxes [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+    [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+}
+set path_iterator [odb::dbWirePathItr]
+set path_shape [odb::dbWirePathShape]
+set wire_path [odb::dbWirePath]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  set crossing 0
+  $path_iterator begin $wire
+  while { !$crossing && [$path_iterator getNextPath $wire_path] } {
+    while { !$crossing && [$path_iterator getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set layer [$shape getTechLayer]
+      if { $layer ne "NULL" && [$layer getRoutingLevel] > 3 } {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box xlo ylo xhi yhi
+        if { [$shape xMax] > $xlo && [$shape xMin] < $xhi && [$shape yMax] > $ylo && [$shape yMin] < $yhi } {
+          set crossing 1
+          break
+        }
+      }
+    }
+  }
+  if { $crossing } {
+    dict set touched [$net getName] 1
   }
 }
 set rewired 0
@@ -215,41 +365,40 @@ dict for {name flag} $touched {
 puts "eco_timing: $rewired nets to route again"
 
 global_route -end_incremental
-# The router can stop on a pin without an access point on a net that the
-# ECO did not touch. Such nets lose their wires too, and the router runs again.
-for { set attempt 0 } { $attempt < 4 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if { [llength $pins] == 0 } {
-    error $message
-  }
-  foreach { line pin_name } $pins {
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
-    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
-    set net [$iterm getNet]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+
+# Without a changed net every wire stands as it is
+set failed 0
+if { $rewired > 0 } {
+  # The router can stop on a pin without an access point on a net that the
+  # ECO did not touch (DRT-1231). Such nets lose their wires too, and the
+  # router runs again.
+  for { set attempt 0 } { $attempt < 4 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 } message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
     }
-    puts "eco_timing: [$net getName] routed again for $pin_name"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if { [llength $pins] == 0 } {
+      error $message
+    }
+    foreach { line pin_name } $pins {
+      set iterm [sta::sta_to_db_pin [sta::find_pin [string map {\\ {}} $pin_name]]]
+      set net [$iterm getNet]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco_timing: [$net getName] routed again for $pin_name"
+    }
   }
-}
-if { $failed } {
-  error "eco_timing: detailed route failed four times"
+  if { $failed } {
+    error "eco_timing: detailed route failed four times"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,9 +1,14 @@
 # Core clock trunk from the west pin to one tap per column
 source $::env(DESIGN_DIR)/geometry.tcl
 
+# Tree wires are estimated on M5, where the trunk and tree are routed. The
+# platform's default clock wire resistance is more than twice that of M5.
+set_wire_rc -clock -layer M5
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set repeater_spacing 100.0
+set ::clock_buffer $::env(CTS_BUF_LIST)
 
 # Column centres from the placed banks, spine centre line between the rows
 set banks [bank_instances]
@@ -21,7 +26,7 @@ set east_branch_x [expr { ([lindex $columns 2] + [lindex $columns 3]) / 2.0 }]
 
 # A trunk buffer on the site grid at a point in microns
 proc trunk_buffer { name x y input output } {
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $::clock_buffer]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   set site_x [expr { round($x / 0.054) * 54 }]
   set row_y [expr { round($y / 0.270) * 270 }]
@@ -78,20 +83,54 @@ for { set column 0 } { $column < 4 } { incr column } {
   lappend tap_nets $tap
 }
 
-# Each sink to the tap of the column it stands in
+# Each tap drives its column's two bank clock pins directly. The column's
+# clock gates and its ungated registers hang on two root buffers beside the
+# tap, each the root of a tree of its own, so that clock_balance.tcl can
+# delay either side after the tree is built. The bank pins stay off the tree
+# builder's nets: it would give them a macro tree and match the registers to
+# their view's insertion delay with a chain of its own delay buffers.
 set column_step [expr { [lindex $columns 1] - [lindex $columns 0] }]
+set column_sinks [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }]
   set column [expr { int(floor(($x - [lindex $columns 0]) / $column_step + 0.5)) }]
   set column [expr { max(0, min(3, $column)) }]
-  $iterm connect [lindex $tap_nets $column]
+  if { [[$inst getMaster] isBlock] } {
+    set kind banks
+  } elseif { [string match ICG* [[$inst getMaster] getName]] } {
+    set kind gates
+  } else {
+    set kind registers
+  }
+  dict lappend column_sinks $column,$kind $iterm
 }
 
-# The tree builder takes the taps and every gated branch below them and the
-# register port's clock. A gated net left off this list would get no tree.
-set tree_nets [lmap net $tap_nets { $net getName }]
+set tree_nets {}
+for { set column 0 } { $column < 4 } { incr column } {
+  set tap [lindex $tap_nets $column]
+  set tap_x [lindex $columns $column]
+  if { [dict exists $column_sinks $column,banks] } {
+    foreach iterm [dict get $column_sinks $column,banks] {
+      $iterm connect $tap
+    }
+  }
+  foreach kind { gates registers } offset { -3.0 3.0 } {
+    if { ![dict exists $column_sinks $column,$kind] } {
+      continue
+    }
+    set root [trunk_net clk_${kind}$column]
+    trunk_buffer clk_${kind}_buffer$column [expr { $tap_x + $offset }] $centre_y $tap $root
+    foreach iterm [dict get $column_sinks $column,$kind] {
+      $iterm connect $root
+    }
+    lappend tree_nets [$root getName]
+  }
+}
+
+# Every gated net below them and the register port's clock get a tree too.
+# A gated net left off this list would get no tree.
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
@@ -104,6 +143,13 @@ lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 
 # The tree builder splits the net list at spaces and matches escaped names as
 # they stand, so the list goes to it as one plain string
-set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets]
-puts "Clock trunk: $stage repeaters, [llength $sinks] sinks on four taps,\
+set ::env(CTS_ARGS) [list \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list $::clock_buffer \
+  -root_buf $::clock_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets]
+puts "clock_trunk: $stage repeaters, [llength $sinks] sinks on four taps,\
   [llength $tree_nets] nets for the tree builder"

@@ -3,6 +3,7 @@
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 BANK_VIEWS ?= $(PROJECT_DIR)/build/disp_bank/views
+BANK_GDS ?= $(PROJECT_DIR)/build/disp_bank/results/asap7/disp_bank/base/6_final.gds
 export PROJECT_DIR
 
 export DESIGN_NAME = disp_top
@@ -42,9 +43,16 @@ export ADDER_MAP_FILE =
 # (disp_top.mk), which repair takes only where a path needs it.
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# Banks as placed abstracts
+# Banks as hardened abstracts, and their layout for the GDS
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/disp_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/disp_bank_slow.lib
+export ADDITIONAL_GDS = $(BANK_GDS)
+
+# Timing corners after synthesis, each with the banks' own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/disp_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/disp_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/disp_bank_typical.lib
 
 # Floorplan
 export BANK_CHANNEL = 10
@@ -66,7 +74,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_check.tcl
 
 # Placement
-export PLACE_DENSITY = 0.35
+# The placer packed the rank, histogram and segment units at the 0.35 target
+# (32% of the spine's area at x = 250 to 350 um, 2 to 7% beside it), and the
+# global route there needed 81% of the horizontal tracks. A lower target
+# spreads them along the empty spine.
+export PLACE_DENSITY = 0.22
 export GPL_TIMING_DRIVEN = 1
 
 # The spine's congestion is in its buses, not in cell density, and the placer
@@ -86,8 +98,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 
-# Clock tree below the designed trunk's taps
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+# Clock tree, routing and finishing, in a file of their own so that a change
+# there leaves synthesis and placement standing
+include $(TOP_FLOW_DIR)/route.mk
 
 # Grid layers' resistance for the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -1,4 +1,4 @@
-# Picture of the placed top from the boxes that layout_image.tcl writes
+# Picture of the top from the boxes that layout_image.tcl writes
 import os
 import pya
 
@@ -8,7 +8,7 @@ colours = {
     "u_histogram": 0x81c784, "u_segment_scan": 0x66bb6a, "u_segment_table": 0x43a047,
     "u_rank": 0xef5350, "u_crossbar": 0xff9800, "u_half_control": 0xf06292,
     "u_read_control": 0xab47bc, "u_reg_bridge": 0xfff176, "u_registers": 0xdce775,
-    "u_reset_pipeline": 0xffffff,
+    "u_reset_pipeline": 0xffffff, "clock": 0xff00ff,
 }
 
 layout = pya.Layout()
@@ -27,7 +27,7 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-order = ["die", "bank"] + [k for k in layers if k not in ("die", "bank", "pin")] + ["pin"]
+order = ["die", "bank"] + [k for k in layers if k not in ("die", "bank", "clock", "pin")] + ["clock", "pin"]
 for kind in order:
     if kind not in layers:
         continue
@@ -41,4 +41,7 @@ for kind in order:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["TOP_PICTURE"], 1800, 1000)
+die = top.dbbox()
+width = int(os.environ.get("TOP_PICTURE_WIDTH", "1800"))
+height = int(width * die.height() / die.width())
+view.save_image(os.environ["TOP_PICTURE"], width, height)

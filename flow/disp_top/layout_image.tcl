@@ -1,4 +1,4 @@
-# Boxes of the placed top for its picture: die, banks, pins, and cells by unit
+# Boxes of the top for its picture: die, banks, pins, clock tree, and cells by unit
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -13,11 +13,14 @@ proc box_line { out kind box } {
 
 box_line $out die [$block getDieArea]
 foreach inst [$block getInsts] {
-  if { ![$inst isPlaced] } {
+  set master [[$inst getMaster] getName]
+  if { ![$inst isPlaced] || [regexp {^(FILLER|DECAP|TAPCELL)} $master] } {
     continue
   }
   if { [[$inst getMaster] isBlock] } {
     box_line $out bank [$inst getBBox]
+  } elseif { [regexp {^(clk_|clkbuf_|clkload|delaybuf_|clone_)} [$inst getName]] } {
+    box_line $out clock [$inst getBBox]
   } elseif { [regexp {^(g_lane|u_[a-z_]+)[.[\\]} [$inst getName] -> unit] } {
     box_line $out $unit [$inst getBBox]
   } else {

@@ -1,0 +1,23 @@
+# Routing resources for the top's global route
+
+# The placed top's congestion map peaks at 75 to 81% of the horizontal
+# tracks and 60 to 69% of the vertical ones across the spine at x = 275 to
+# 325 um, where the rank unit and the segment units sit under all four write
+# buses. The stock 0.25 on every layer leaves 75% and overflowed there.
+# M2 and M3 keep room for pin access; the upper layers, which carried 4 to
+# 28%, give up less.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Timing repair after global route fixes hold only, as after the tree: setup
+# repair stalled for half an hour on the gate enables fed from lane*_valid
+rename repair_timing_helper repair_timing_helper_both
+proc repair_timing_helper { args } {
+  repair_timing_helper_both -hold
+}
