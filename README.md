@@ -15,9 +15,10 @@ The routed bank partition, 132.8 x 89.0 um, from run F4 (see runs/): the two dat
 south edge with their pin edges facing a logic channel, the map beside them, and every signal pin on
 the north edge that faces the spine.
 
-**The design is not signed off.** Both levels are placed at full size with all 24 macros, the bank is
-routed to GDS and has had one whole sign-off run, and the function is checked on the RTL. The open
-items are listed below and in `signoff/pending`.
+**The design is not signed off.** The bank partition passes every check of its whole sign-off run on
+its ECO database (run S4) except the record, which waits for a recorded run. The top is placed at full
+size with all 24 macros and has a clock tree, but it is not routed. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,13 +30,14 @@ items are listed below and in `signoff/pending`.
 | cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
 | cells of the top's own logic (estimate) | about 19,000 | 52,680 synthesized (see below) | top run T4 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
-| setup at SS, 888 ps, with OCV | 0 | bank: -15.1 ps at sign-off (16 endpoints), -1.9 ps in the stopped ECO; top placed: -58.6 ps | bank runs S1 and E1, top run T8 |
-| hold at SS and FF | 0 | bank: met at sign-off; top: not routed | bank run S1 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +1.9 ps at sign-off on the ECO database; top placed: -4.2 ps (run T9), after the tree: not met (run T10) | bank run S4, top runs T9 and T10 |
+| hold at SS and FF | 0 | bank: +6.7 ps at sign-off; top: not routed | bank run S4 |
 | SLVT share | at most 28% | bank routed: 0.6% (145 of 24,854 cells); top placed: 3.4% (2,418 cells) | `scripts/slvt_share.tcl` on bank run F4, top run T8 |
-| idle standard-cell power | at most 15% of workload | not measured; bank workload power 37.7 mW | bank run S1 |
-| static IR drop | 3% (1% bank, 2% top) | bank: 1.15% VDD, 1.38% VSS against 1%; top: not routed | bank run S1 |
-| bank sign-off, whole run | SIGNOFF PASS | FAIL: 23 checks passed, ir, slack, clocks, electrical and record failed | bank run S1 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff run ... --only mutants` |
+| idle standard-cell power | at most 15% of workload | estimates only: bank 6.6%, placed top with routed banks 6.3% (no top tree) | `scripts/idle_power.py`, runs/own_checks.rst |
+| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top: not routed | bank run S2 |
+| bank port-register skew | 44.4 ps | 26.4 / 20.1 / 16.0 ps at SS / TT / FF | bank run S2 |
+| bank sign-off, whole run | SIGNOFF PASS | every check passes except the record (the four other failures of S4 were only its stale pending rows, since removed) | bank run S4 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three control survivors, see runs/bench_mutants.rst) | `signoff run ... --only mutants` |
 | coverage of lines and branches | 90% | passed | `signoff run ... --only coverage` |
 
 The top's own logic is about twice the plan's estimate. Its flops are set by the function: the
@@ -55,7 +57,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -k signoff` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level and the project's own checks (hours) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
-| `make top-synth`, `top-floorplan`, `top-place` | the top level, through placement |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top level, stage by stage (run so far through the tree) |
+| `make checks` | flat timing, idle power ratio and IR split on the routed levels |
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
 | `scripts/scan_shift.py ODB` | scan shift simulation through every chain of a placed database |
 | `scripts/slvt_share.tcl ODB` | SLVT share of a placed or routed database |
@@ -79,19 +82,23 @@ Closed in this state:
 
 - specification, interface, review table and the reference model with its cases,
 - the protocol models (both pass, at the sizes that `doc/specification.rst` gives),
-- the full RTL at full size, the twelve bench runs (all pass), coverage and mutants,
-- the bank partition through global placement in CI, and through detailed routing and GDS,
-- the top level through placement with all eight banks and 24 macros.
+- the full RTL at full size, the twelve bench runs (all pass), coverage and mutants in CI,
+- the top's placed timing (-4.2 ps in run T9, after the RTL timing changes),
+- the bank partition from RTL to GDS and its ECO, with every sign-off check passing except the record.
 
 Open, each with its figure in `signoff/pending`:
 
-- top placed setup slack of -58.6 ps against the -44 ps aimed at, from paths that need RTL changes
-  (the capacities and enables through the segment scan's clip and row sums, the drop-count additions,
-  the rank loop from the lane head, and the lane inputs into the route store's write enable),
-- the top's clock trunk as a flow stage, its routing and GDS,
-- the bank's five failing sign-off items, the top's whole `signoff run`, and the flat timing, idle
-  power, IR drop and clock-slew scripts,
-- RTL freeze, which waits for the top's timing fixes.
+- the top's clock tree: with clock gates at the roots of their trees the enables lost up to 472 ps,
+  and with the gates copied to the leaves the route store's enable came from `lane1_valid` through 30
+  buffers. The route store now rotates from a flop (commit after run T10), but the top has not been
+  rebuilt with that RTL, and hold repair after the tree stalled at -89 ps on scan inputs,
+- the top's routing, GDS, views and whole `signoff run`, and the flat timing, idle power and IR-split
+  checks that need them (`make checks`, scripts written and exercised, each exits 2 until then),
+- the bank's sign-off record (`signoff run signoff/disp_bank.toml --record`),
+- RTL freeze, which waits for the top's tree to show that no more gate enables need flops.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
+
+The SDC sets no clock-path transition limit, so no clock-slew script of the project's own is needed;
+sign-off's clocks check measures clock-pin slew.
