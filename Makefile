@@ -223,22 +223,24 @@ $(bank_stamps)/placed_views.done: $(bank_stamps)/placed_views.sum
 
 # ==============================================================================
 # Sign-off of every level and the project's own checks (hours; outside CI).
-# The top is built through placement so far, so its whole run fails on the
-# missing routed database until the top's routing stages exist. Run with -k to
-# see every result.
+# The bank signs off on its ECO database. Run with -k to see every result.
 
 .PHONY: signoff signoff-bank signoff-top signoff-scripts
 
+bank_eco_results := $(bank_work)/results/asap7/disp_bank/eco
+
 signoff: signoff-bank signoff-top signoff-scripts
 
-signoff-bank: bank-views
+signoff-bank: bank-eco bank-views
 	signoff run signoff/disp_bank.toml
 
-signoff-top: bank-views top-place
+signoff-top: bank-views top-final top-views
 	signoff run signoff/disp_top.toml
 
-signoff-scripts: bank-final top-place
+signoff-scripts: bank-eco top-final
 	scripts/fourstate_reset.sh
-	scripts/slvt_share.tcl $(bank_results)/6_final.odb
-	scripts/scan_shift.py $(bank_results)/6_final.odb
-	scripts/scan_shift.py $(TOP_RESULTS)/3_3_place_gp.odb --block disp_bank=$(bank_results)/6_final.odb
+	scripts/slvt_share.tcl $(bank_eco_results)/6_final.odb
+	scripts/slvt_share.tcl $(TOP_RESULTS)/6_final.odb
+	scripts/scan_shift.py $(bank_eco_results)/6_final.odb
+	scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --block disp_bank=$(bank_eco_results)/6_final.odb
+	$(MAKE) checks

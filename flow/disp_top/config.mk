@@ -3,7 +3,7 @@
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 BANK_VIEWS ?= $(PROJECT_DIR)/build/disp_bank/views
-BANK_GDS ?= $(PROJECT_DIR)/build/disp_bank/results/asap7/disp_bank/base/6_final.gds
+BANK_GDS ?= $(PROJECT_DIR)/build/disp_bank/results/asap7/disp_bank/eco/6_final.gds
 export PROJECT_DIR
 
 export DESIGN_NAME = disp_top
