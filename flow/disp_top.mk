@@ -23,7 +23,7 @@ BANK_VIEW_FILES = disp_bank.lef disp_bank_slow.lib disp_bank_fast.lib disp_bank_
 TOP_BANK_VIEWS = $(TOP_WORK)/bank_views
 
 # The bank's layout, merged into the top's GDS
-BANK_GDS ?= $(TOP_ROOT)/build/disp_bank/results/asap7/disp_bank/base/6_final.gds
+BANK_GDS ?= $(TOP_ROOT)/build/disp_bank/results/asap7/disp_bank/eco/6_final.gds
 
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/disp_top/config.mk \
