@@ -54,3 +54,7 @@ S2 and S4 reported ``SIGNOFF FAIL`` only because the pending rows of the checks 
 still listed (``nothing fails under the pending row disp_bank:slack: remove the row``). The rows are
 removed. Sign-off read setup about 6 ps worse and hold about 4 ps better than the flow's own report
 with one SPEF per corner.
+
+S5 is the same run with ``--record`` on the committed flow: ``SIGNOFF FAIL disp_bank (not signed off):
+27 passed; failed: record``, where the record failed only on ``nothing fails under the pending row
+disp_bank:record: remove the row``. Its figures are in ``runs/signoff.csv`` and the row is removed.
