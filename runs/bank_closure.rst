@@ -58,3 +58,9 @@ with one SPEF per corner.
 S5 is the same run with ``--record`` on the committed flow: ``SIGNOFF FAIL disp_bank (not signed off):
 27 passed; failed: record``, where the record failed only on ``nothing fails under the pending row
 disp_bank:record: remove the row``. Its figures are in ``runs/signoff.csv`` and the row is removed.
+
+Note that S2, E10, S4 and S5 and the bank's views come from the F8 base database. After S2 an unused
+procedure was removed from ``cts_repair.tcl``, which changed its stamp, and the base was rebuilt from
+the clock tree through the final report (stopped inside the ECO). That rebuilt base and an ECO on it
+have not been judged by sign-off, so the next ``make bank-eco`` and the sign-off after it must confirm
+the figures above.

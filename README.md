@@ -95,6 +95,9 @@ Open, each with its figure in `signoff/pending`:
   rebuilt with that RTL, and hold repair after the tree stalled at -89 ps on scan inputs,
 - the top's routing, GDS, views and whole `signoff run`, and the flat timing, idle power and IR-split
   checks that need them (`make checks`, scripts written and exercised, each exits 2 until then),
+- a rebuild of the bank from the committed scripts: S5 and the bank's views came from the F8 base,
+  and the base rebuilt after an unused procedure left `cts_repair.tcl` has not been through the ECO
+  and sign-off yet,
 - RTL freeze, which waits for the top's tree to show that no more gate enables need flops.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
