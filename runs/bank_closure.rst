@@ -59,8 +59,10 @@ S5 is the same run with ``--record`` on the committed flow: ``SIGNOFF FAIL disp_
 27 passed; failed: record``, where the record failed only on ``nothing fails under the pending row
 disp_bank:record: remove the row``. Its figures are in ``runs/signoff.csv`` and the row is removed.
 
-Note that S2, E10, S4 and S5 and the bank's views come from the F8 base database. After S2 an unused
-procedure was removed from ``cts_repair.tcl``, which changed its stamp, and the base was rebuilt from
-the clock tree through the final report (stopped inside the ECO). That rebuilt base and an ECO on it
-have not been judged by sign-off, so the next ``make bank-eco`` and the sign-off after it must confirm
-the figures above.
+S2, E10, S4 and S5 and the bank's views came from the F8 base database. After S2 an unused procedure
+was removed from ``cts_repair.tcl``, which changed its stamp, so the base was rebuilt from the clock
+tree on. S6 is ``make bank-eco bank-views FLOW_CORES=5`` on that rebuilt base (same commit of the
+scripts, five threads), then ``signoff run signoff/disp_bank.toml --record``. The four views it wrote
+are byte for byte those of S5, the record wrote the same figures to ``runs/signoff.csv``, and the run
+ended ``SIGNOFF PASS disp_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+faults, record`` (setup +1.9 ps, hold +6.7 ps).

@@ -15,9 +15,9 @@ The routed bank partition, 132.8 x 89.0 um, from run F4 (see runs/): the two dat
 south edge with their pin edges facing a logic channel, the map beside them, and every signal pin on
 the north edge that faces the spine.
 
-**The design is not signed off.** The bank partition passes every check of its whole sign-off run on
-its ECO database (run S5, recorded in `runs/signoff.csv`; its only failure was the stale pending row of
-the record, since removed). The top is placed at full
+**The design is not signed off.** The bank partition is signed off: its whole sign-off run on its
+ECO database, rebuilt from the committed scripts, ends SIGNOFF PASS (run S6, figures in
+`runs/signoff.csv`). The top is placed at full
 size with all 24 macros and has a clock tree, but it is not routed. The open items are listed below
 and in `signoff/pending`.
 
@@ -37,7 +37,7 @@ and in `signoff/pending`.
 | idle standard-cell power | at most 15% of workload | estimates only: bank 6.6%, placed top with routed banks 6.3% (no top tree) | `scripts/idle_power.py`, runs/own_checks.rst |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top: not routed | bank run S2 |
 | bank port-register skew | 44.4 ps | 26.4 / 20.1 / 16.0 ps at SS / TT / FF | bank run S2 |
-| bank sign-off, whole run | SIGNOFF PASS | 27 checks pass; the one failure was the record's stale pending row, since removed | bank run S5 (`--record`) |
+| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | bank run S6 (`--record`) |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (three control survivors, see runs/bench_mutants.rst) | `signoff run ... --only mutants` |
 | coverage of lines and branches | 90% | passed | `signoff run ... --only coverage` |
 
@@ -95,9 +95,6 @@ Open, each with its figure in `signoff/pending`:
   rebuilt with that RTL, and hold repair after the tree stalled at -89 ps on scan inputs,
 - the top's routing, GDS, views and whole `signoff run`, and the flat timing, idle power and IR-split
   checks that need them (`make checks`, scripts written and exercised, each exits 2 until then),
-- a rebuild of the bank from the committed scripts: S5 and the bank's views came from the F8 base,
-  and the base rebuilt after an unused procedure left `cts_repair.tcl` has not been through the ECO
-  and sign-off yet,
 - RTL freeze, which waits for the top's tree to show that no more gate enables need flops.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
