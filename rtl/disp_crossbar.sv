@@ -1,7 +1,7 @@
 // Write-bus register at the west end of the spine. Buses 0 and 1 carry the first
 // token of the cycle (expert0, then expert1) and buses 2 and 3 the second, taking
 // token id, gate and data straight from the lane heads. A bus payload loads while
-// its lane head is valid, and the late write valid goes only to its own flop.
+// a lane head is valid, and the late write valid goes only to its own flop.
 module disp_crossbar
   import disp_pkg::*;
 (
@@ -47,9 +47,13 @@ module disp_crossbar
 
     assign source = (bus < 2) ? first_lane : ~first_lane;
 
+    // The payload loads while either lane head is valid: the choice of the
+    // source lane comes from the rank unit late in the cycle, and the gate's
+    // clock leads its registers' by its tree's depth, so the enable stays on
+    // flops. A bus whose valid stays clear carries fields that no bank takes.
     disp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (head_valid[source]),
+      .enable      (head_valid[0] | head_valid[1]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

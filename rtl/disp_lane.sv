@@ -73,8 +73,14 @@ module disp_lane
     logic [GATE_BITS-1:0]   stored_gate1;
     logic [DATA_BITS-1:0]   stored_data;
 
+    // The entry's clock runs in every cycle in which a push into it may come:
+    // while it is free, write_pointer names it and ready is set. A push needs
+    // ready, and goes only into the free entry that write_pointer names. The
+    // enable thus comes from flops, not from the lane port, since the gate's
+    // clock leads its registers' by its tree's depth. A cycle without a push
+    // loads fields that nothing reads, as the entry's valid flag stays clear.
     assign written[place] = push & (write_pointer == 1'(place));
-    assign load = written[place];
+    assign load = ready & ~valid[place] & (write_pointer == 1'(place));
 
     disp_clock_gate u_gate (
       .clk         (clk),
@@ -144,8 +150,9 @@ module disp_lane
     end
   end
 
-  // The head fields can change only while an entry is held or written
-  assign head_load = push | head_valid;
+  // The head fields can change only while an entry is held or may be written.
+  // Ready stands for the push, as for the entries.
+  assign head_load = ready | head_valid;
 
   disp_clock_gate u_head_gate (
     .clk         (clk),
