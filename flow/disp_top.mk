@@ -47,7 +47,7 @@ top_place_inputs := $(top_config) $(TOP_STAMPS)/floorplan.sum flow/scripts/scan_
   flow/scripts/check_top_floorplan.tcl \
   $(addprefix flow/disp_top/,place.tcl detail_place.tcl repair_place.tcl timing_report.tcl constraint_check.tcl)
 top_cts_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/place.sum constraints/disp_top.sdc \
-  $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl clock_report.tcl timing_report.tcl)
+  $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl clock_repair.tcl clock_report.tcl timing_report.tcl)
 top_grt_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/cts.sum \
   $(addprefix flow/disp_top/,global_route.tcl global_route_report.tcl clock_report.tcl congestion_map.tcl timing_report.tcl)
 top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
@@ -115,8 +115,10 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum
 	$(TOP_FLOW) do-4_1_cts
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/clock_balance.tcl \
 	  RUN_LOG_NAME_STEM=4_2_clock_balance
-	cp $(TOP_RESULTS)/4_2_clock_balance.odb $(TOP_RESULTS)/4_cts.odb
-	cp $(TOP_RESULTS)/4_2_clock_balance.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/clock_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_3_clock_repair
+	cp $(TOP_RESULTS)/4_3_clock_repair.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_RESULTS)/4_3_clock_repair.sdc $(TOP_RESULTS)/4_cts.sdc
 	touch $@
 
 # Global route with repair

@@ -35,3 +35,36 @@ comes from a flop (commit after this run). T10 itself was synthesized before tha
 repair after the tree had added 7,855 buffers and stood at -89.0 ps on scan inputs
 (``u_segment_scan.start[14]/SI``) when it was stopped as not converging. Global and detailed routing,
 the final report, GDS and the top's views have not run.
+
+Run T11: groups from the taps, scan in clock order, gate copies
+---------------------------------------------------------------
+
+T11 is the top rebuilt from synthesis on the route-store RTL (placed WNS -77.1 ps, TNS -51.8 ns at
+SS, 27 ps setup uncertainty; worst endpoints on the rank pointers, the lane head selects and the
+register read hold). Three faults of T10's balancing were found by reading its clock paths:
+
+- Two crossbar gates hung below a copy of the column's gate root buffer that the tree's repair had
+  made (``clone_1_clk_gates_buffer2``). The groups were found from the named root buffers, so those
+  558 registers were never balanced and arrived 150 ps early. Groups are now found from each tap
+  down, through any buffer.
+- Each leaf copy of a gate drove up to 30 registers itself (``ICGx5`` in place of a leaf
+  ``BUFx12f``), and the copies' delays spread one gate's registers over 90 ps at SS.
+- The chains, stitched by location before the tree, stepped between leaf nets at 9,803 of their
+  links, and every such step was a hold path with the two leaves' skew. After the tree the chains
+  are now put in clock order: 1,166 steps remain.
+
+With those fixed and the copies put ahead of the leaf buffers, T11 met three new faults:
+
+- ``repair_design`` crashed (``findFlatDbNet``) in the session that had rewired the leaves and the
+  chains, and ran cleanly on the written database read afresh: repair is now a stage of its own.
+- Registers spread from 72 ps before to 43 ps after the mean by leaf (slow), and 3,595 port
+  registers stood from -23 to +89 ps of it at SS and -28 to +60 ps at FF (R6 allows 44). The lane
+  entries' clusters ran 100 um along the west edge (leaf buffer 126 ps at SS). Splitting late leaves
+  by lateness, three rounds, made the latest 202 ps late, since the new buffers loaded the nets
+  above; long leaves are now cut in two by their span before anything else.
+- With each copy ahead of its leaf buffer, plus the leaf's delay buffers between them, a copy was
+  clocked about 200 ps ahead of its registers on a 176 ps clock edge (setup 103 ps). Gate enables
+  fed from logic failed after slew repair: a lane entry's (``lane1_valid`` through the lane logic)
+  -415 ps, a crossbar bus's -379 ps, the histograms' -289 ps, the drop counters' -248 ps. Setup
+  repair passed 1,000 iterations at -269 ps and was stopped. The RTL now takes the lane entry, lane
+  head and crossbar enables from flops, and the copies stand behind the leaf buffers.

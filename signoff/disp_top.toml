@@ -23,7 +23,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "disp_bank"
 lef = "$bank_views/disp_bank.lef"
-gds = "build/disp_bank/results/asap7/disp_bank/base/6_final.gds"
+gds = "build/disp_bank/results/asap7/disp_bank/eco/6_final.gds"
 lib = { slow = "$bank_views/disp_bank_slow.lib", fast = "$bank_views/disp_bank_fast.lib", typical = "$bank_views/disp_bank_typical.lib" }
 
 [[mode]]

@@ -50,13 +50,96 @@ if { [llength $bare_nets] > 0 } {
   estimate_parasitics -placement
 }
 
+# Long leaves in two. The lane entries' registers stand in a column along
+# the west edge by their pins, and the tree builder's clusters there ran 100
+# um end to end: the leaf buffer took 126 ps at SS and its registers stood
+# 100 ps after the mean (run T11), where port registers may stand 44 ps from
+# it. A leaf whose registers span more than CLOCK_LEAF_SPAN is cut across
+# its long side at the median register; each half gets a buffer at its own
+# centre, both driven from the leaf's input, so both keep its depth.
+proc leaf_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      return {}
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  return $sinks
+}
+
+proc place_at { inst x y } {
+  $inst setLocation [expr { round($x / 54.0) * 54 }] [expr { round($y / 270.0) * 270 }]
+  $inst setPlacementStatus PLACED
+}
+
+set span_limit [expr { $::env(CLOCK_LEAF_SPAN) * $::micron }]
+set long_leaves 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(CTS_BUF_LIST) } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  set sinks [leaf_sinks $output]
+  if { [llength $sinks] < 8 } {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $width + $height <= $span_limit } {
+    continue
+  }
+  set axis [expr { $width > $height ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set near [lrange $sorted 0 [expr { $half - 1 }]]
+  set far [lrange $sorted $half end]
+  incr long_leaves
+  set buffer [odb::dbInst_create $block [$inst getMaster] clk_leaf_half_$long_leaves]
+  set net [odb::dbNet_create $block clk_leaf_half_net_$long_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach part [list $near $far] target [list $inst $buffer] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $part {
+      set sum_x [expr { $sum_x + [lindex $sink 0] }]
+      set sum_y [expr { $sum_y + [lindex $sink 1] }]
+    }
+    place_at $target [expr { $sum_x / [llength $part] }] [expr { $sum_y / [llength $part] }]
+  }
+}
+puts "clock_balance: $long_leaves leaves longer than $::env(CLOCK_LEAF_SPAN) um cut in two"
+estimate_parasitics -placement
+
 # Gates to the leaves. A gate at the root of its tree is clocked by the
 # tree's depth (up to 420 ps at SS) ahead of its registers, while its enable
 # comes from registers that are clocked with them, so the enable lost that
-# much of the cycle (-472 ps at the route store's gate). Each leaf buffer of a
-# gated tree becomes a copy of the gate with the same enable, and the gate a
-# clock buffer. In idle the upper tree now runs too; the leaves, with the
-# registers' clock pins, still stop.
+# much of the cycle (-472 ps at the route store's gate, run T8). Each leaf
+# buffer of a gated tree now drives a copy of the gate, with the same enable,
+# and the copy drives the leaf's registers; the gate itself becomes a clock
+# buffer. A copy is then clocked only its own delay ahead of its registers,
+# and its clock comes from the buffer beside it with a sharp edge. With the
+# copies ahead of the leaf buffers instead (run T11) the enables lost the leaf
+# stage as well, and the copies' setup time rose to 103 ps on slow clock
+# edges: the gate enables fed from logic failed by up to 415 ps. In idle the
+# upper tree and the leaf buffers run; the copies' outputs and the
+# registers' clock pins stop.
 proc register_loads { net } {
   set count 0
   foreach iterm [$net getITerms] {
@@ -100,9 +183,8 @@ foreach gate $gates {
       }
       if { [register_loads $next] > 0 } {
         lappend leaves $inst
-      } else {
-        lappend pending $next
       }
+      lappend pending $next
     }
   }
   if { [llength $leaves] == 0 } {
@@ -121,18 +203,25 @@ foreach gate $gates {
   [$root findITerm Y] connect $gated
   dict set ::gate_roots_moved clk_gate_root_$moved 1
   foreach leaf $leaves {
-    set input [[$leaf findITerm A] getNet]
     set output [[$leaf findITerm Y] getNet]
     set location [$leaf getLocation]
-    odb::dbInst_destroy $leaf
     incr leaf_count
     set copy [odb::dbInst_create $block $leaf_master clk_leaf_gate_$leaf_count]
+    set gated_leaf [odb::dbNet_create $block clk_leaf_gated_$leaf_count]
+    $gated_leaf setSigType CLOCK
     $copy setLocation {*}$location
     $copy setPlacementStatus PLACED
-    [$copy findITerm CLK] connect $input
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal]
+           && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        $iterm disconnect
+        $iterm connect $gated_leaf
+      }
+    }
+    [$copy findITerm CLK] connect $output
     [$copy findITerm ENA] connect $enable_net
     [$copy findITerm SE] connect $test_net
-    [$copy findITerm GCLK] connect $output
+    [$copy findITerm GCLK] connect $gated_leaf
     dict set ::leaf_gates clk_leaf_gate_$leaf_count 1
   }
 }
@@ -200,54 +289,118 @@ proc tree_sinks { net } {
   return [list $registers $gates]
 }
 
-# Groups of registers that share a point where delay can be added: each
-# column's ungated registers behind their root buffer, and each gate's
-# registers behind its clock pin
-set groups [dict create]
-set group_of [dict create]
-set bank_pins [dict create]
-set gate_roots [dict create]
-set banks [bank_instances]
-for { set column 0 } { $column < 4 } { incr column } {
-  foreach bank [list [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
-    set inst [dict get $banks $bank]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getName] eq "clk_tap$column" } {
-        dict lappend bank_pins $column $iterm
+# Groups of registers that share a point where delay can be added, found
+# from each column's tap down, so that copies of tree buffers that repair
+# made on the way are followed too. Every clock gate below the tap is a group
+# of its own, entered at its clock pin. Registers reached through buffers
+# alone are a group for each topmost buffer whose subtree holds no gate,
+# entered at that buffer's input (the column's register root as built).
+proc is_gate { inst } {
+  set name [$inst getName]
+  if { [dict exists $::gate_roots_moved $name] } {
+    return 1
+  }
+  return [expr { [string match ICG* [[$inst getMaster] getName]] && ![dict exists $::leaf_gates $name] }]
+}
+
+proc is_tree_buffer { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc holds_gate { net } {
+  set name [$net getName]
+  if { [dict exists $::holds_gate_cache $name] } {
+    return [dict get $::holds_gate_cache $name]
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_gate $inst] } {
+      set found 1
+    } elseif { [is_tree_buffer $inst] } {
+      set next [[$inst findITerm Y] getNet]
+      if { $next ne "NULL" && [holds_gate $next] } {
+        set found 1
       }
     }
   }
-  set root [$block findInst clk_registers_buffer$column]
-  if { $root ne "NULL" } {
-    lassign [tree_sinks [[$root findITerm Y] getNet]] registers gates
-    dict set groups registers$column [dict create column $column entry [$root findITerm A]]
-    foreach name $registers {
-      dict set group_of $name registers$column
-    }
+  dict set ::holds_gate_cache $name $found
+  return $found
+}
+
+proc gate_group { gate column } {
+  set name [$gate getName]
+  if { [dict exists $::gate_roots_moved $name] } {
+    set pins { A Y }
+  } else {
+    set pins { CLK GCLK }
   }
-  set root [$block findInst clk_gates_buffer$column]
-  if { $root ne "NULL" } {
-    dict set gate_roots $column [$root findITerm A]
-    lassign [tree_sinks [[$root findITerm Y] getNet]] registers gates
-    foreach gate $gates {
-      set name [$gate getName]
-      if { [dict exists $::gate_roots_moved $name] } {
-        set pins { A Y }
+  dict set ::groups $name [dict create column $column entry [$gate findITerm [lindex $pins 0]]]
+  lassign [tree_sinks [[$gate findITerm [lindex $pins 1]] getNet]] gated nested
+  foreach register $gated {
+    dict set ::group_of $register $name
+  }
+  foreach inner $nested {
+    puts "clock_balance: [$inner getName] below $name is balanced with it"
+  }
+}
+
+proc column_walk { net column } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    if { [is_gate $inst] } {
+      gate_group $inst $column
+    } elseif { [is_tree_buffer $inst] } {
+      set next [[$inst findITerm Y] getNet]
+      if { $next eq "NULL" } {
+        continue
+      }
+      if { [holds_gate $next] } {
+        column_walk $next $column
       } else {
-        set pins { CLK GCLK }
+        set name branch_[$inst getName]
+        dict set ::groups $name [dict create column $column entry $iterm]
+        lassign [tree_sinks $next] registers gates
+        foreach register $registers {
+          dict set ::group_of $register $name
+        }
       }
-      dict set groups $name [dict create column $column entry [$gate findITerm [lindex $pins 0]]]
-      lassign [tree_sinks [[$gate findITerm [lindex $pins 1]] getNet]] gated nested
-      foreach register $gated {
-        dict set group_of $register $name
-      }
-      if { [llength $nested] > 0 } {
-        puts "clock_balance: [llength $nested] gates below $name are balanced with it"
-      }
+    } else {
+      # A register on a net that also leads to gates: delayed at its own pin
+      set name pin_[$inst getName]
+      dict set ::groups $name [dict create column $column entry $iterm]
+      dict set ::group_of [string map {\\ {}} [$inst getName]] $name
     }
   }
 }
+
+set ::groups [dict create]
+set ::group_of [dict create]
+set ::holds_gate_cache [dict create]
+set bank_pins [dict create]
+set banks [bank_instances]
+for { set column 0 } { $column < 4 } { incr column } {
+  # A bank's clock pin may hang below a long-wire buffer that the tree's
+  # repair put on the tap net, so it is found by name, not by its net
+  set tap [$block findNet clk_tap$column]
+  foreach bank [list [expr { 2 * $column }] [expr { 2 * $column + 1 }]] {
+    dict lappend bank_pins $column [[dict get $banks $bank] findITerm clk]
+  }
+  column_walk $tap $column
+}
+set groups $::groups
+set group_of $::group_of
+puts "clock_balance: [dict size $groups] groups, [dict size $group_of] registers"
 set master [[[dict get $banks 0] getMaster] getName]
 set pin [[[lindex [dict get $bank_pins 0] 0] getMTerm] getName]
 set insertion [dict create]
@@ -318,8 +471,7 @@ proc ps { seconds } {
 # Every register group is delayed to the latest of them, and every column's
 # bank pins to that less the bank's insertion delay, at the slow corner, where
 # the banks' registers see their clock. The taps arrive together, so the four
-# columns end up alike. Delay common to a column's gates goes ahead of their
-# root buffer, the rest ahead of each gate.
+# columns end up alike. Each group's delay goes ahead of its entry.
 set ::delay_buffers 0
 set stage_delay 30e-12
 for { set round 1 } { $round <= 3 } { incr round } {
@@ -352,22 +504,8 @@ for { set round 1 } { $round <= 3 } { incr round } {
         delay_chain $iterm $bank_stages
       }
     }
-    set common 1e9
-    foreach group $column_groups {
-      if { ![string match registers* $group] } {
-        set common [expr { min($common, $target - [dict get $arrivals $group $balance_corner]) }]
-      }
-    }
-    set common_stages 0
-    if { [dict exists $gate_roots $column] && $common < 1e9 } {
-      set common_stages [expr { int(floor($common / $stage_delay + 0.5)) }]
-      delay_chain [dict get $gate_roots $column] $common_stages
-    }
     foreach group $column_groups {
       set need [expr { $target - [dict get $arrivals $group $balance_corner] }]
-      if { ![string match registers* $group] } {
-        set need [expr { $need - $common_stages * $stage_delay }]
-      }
       set stages [expr { int(floor($need / $stage_delay + 0.5)) }]
       if { $stages > 0 } {
         delay_chain [dict get $groups $group entry] $stages
@@ -399,6 +537,240 @@ foreach corner $::env(CORNERS) {
 }
 puts "clock_balance: $::delay_buffers delay buffers"
 
+# Early leaves to the mean. With the groups' means matched, a group's leaves
+# still spread, at SS from 72 ps before the mean to 43 ps after it (run
+# T11). A leaf whose registers are early by more than the tolerance gets
+# delay buffers ahead of it, where they delay no other leaf: delay put ahead
+# of a buffer that also drove further leaves made those later too (the latest
+# leaf went from 53 to 106 ps after the mean). Late leaves are left as they
+# are: splitting each
+# into two buffers driven from the leaf's own input, three rounds of it, made
+# them later (to 202 ps after the mean), since the new buffers loaded the
+# nets above them.
+set ::leaf_tolerance 15e-12
+proc loads_of { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc leaf_arrivals { corner } {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set leaves [dict create]
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies clk] {
+    set time [dict get $corners $corner]
+    set total [expr { $total + $time }]
+    incr count
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      continue
+    }
+    # A gated leaf is delayed at its copy of the gate, which drives only its
+    # registers. An ungated leaf is delayed at its buffer, unless that also
+    # drives further tree buffers, whose registers would move with it.
+    set name [$driver getName]
+    if { [dict exists $::leaf_gates $name] } {
+      set point CLK
+    } elseif { [regexp {^BUF} [[$driver getMaster] getName]] && [register_loads $net] == [loads_of $net] } {
+      set point A
+    } else {
+      continue
+    }
+    if { ![dict exists $leaves $name] } {
+      dict set leaves $name [list 0.0 0 $point]
+    }
+    lassign [dict get $leaves $name] sum registers
+    dict set leaves $name [list [expr { $sum + $time }] [expr { $registers + 1 }] $point]
+  }
+  return [list [expr { $total / $count }] $leaves]
+}
+
+proc report_leaves { label } {
+  foreach corner $::env(CORNERS) {
+    lassign [leaf_arrivals $corner] mean leaves
+    set low 1.0
+    set high -1.0
+    dict for {name entry} $leaves {
+      lassign $entry sum registers
+      set time [expr { $sum / $registers }]
+      set low [expr { min($low, $time) }]
+      set high [expr { max($high, $time) }]
+    }
+    puts [format "clock_balance: %s %s mean %s ps, %d leaves from %s to %s ps" $label $corner \
+      [ps $mean] [dict size $leaves] [ps $low] [ps $high]]
+  }
+}
+
+set leaf_delays_before $::delay_buffers
+report_leaves "leaves before"
+for { set round 1 } { $round <= 2 } { incr round } {
+  lassign [leaf_arrivals $balance_corner] mean leaves
+  set early_leaves {}
+  dict for {name entry} $leaves {
+    lassign $entry sum registers point
+    set time [expr { $sum / $registers }]
+    if { $time < $mean - $::leaf_tolerance } {
+      lappend early_leaves [list $name $point [expr { int(floor(($mean - $time) / $stage_delay + 0.5)) }]]
+    }
+  }
+  set early 0
+  foreach entry $early_leaves {
+    lassign $entry name point stages
+    if { $stages > 0 } {
+      delay_chain [[$block findInst $name] findITerm $point] $stages
+      incr early
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock_balance: leaf round $round, mean [ps $mean] ps, $early early leaves delayed"
+  if { $early == 0 } {
+    break
+  }
+}
+report_leaves "leaves after"
+puts "clock_balance: [expr { $::delay_buffers - $leaf_delays_before }] leaf delay buffers"
+
+# Scan chains in clock order. Stitched by location before the tree, a chain
+# stepped between leaf nets at almost every flop, and each step across two
+# leaves was a hold path with their skew (8,203 hold misses, mostly scan
+# inputs, in run T10). Each chain keeps its flops, its ends and its length;
+# the flops of one leaf net now follow each other, leaf nets in the order in
+# which the chain first met them.
+proc scan_next_pin { net visited } {
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDFH* $master] && $pin eq "SI" && ![dict exists $visited [$inst getName]] } {
+        return $iterm
+      }
+      if { [string match scan_chain*_out_buffer_gate [$inst getName]] && $pin eq "A" } {
+        return $iterm
+      }
+      if { [regexp {^BUF} $master] } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A buffer left without loads, and the buffers ahead of it left so in turn
+proc scan_drop_idle_buffers { net } {
+  while { $net ne "NULL" } {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+         || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set scan_report [open $::env(REPORTS_DIR)/scan_chains_clock_order.txt w]
+set chain_index 0
+set steps_before 0
+set steps_after 0
+while { [set head [$block findNet scan_chain${chain_index}_head]] ne "NULL" } {
+  set flops {}
+  set visited [dict create]
+  set net $head
+  while { 1 } {
+    set iterm [scan_next_pin $net $visited]
+    if { $iterm eq "" } {
+      error "clock_balance: chain $chain_index ends without its output gate"
+    }
+    set inst [$iterm getInst]
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      set out_pin $iterm
+      break
+    }
+    lappend flops $inst
+    dict set visited [$inst getName] 1
+    set net [[$inst findITerm QN] getNet]
+  }
+  set order {}
+  set leaves [dict create]
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if { $previous ne "" && $leaf ne $previous } {
+      incr steps_before
+    }
+    set previous $leaf
+    if { ![dict exists $leaves $leaf] } {
+      lappend order $leaf
+    }
+    dict lappend leaves $leaf $flop
+  }
+  set ordered {}
+  foreach leaf $order {
+    lappend ordered {*}[dict get $leaves $leaf]
+  }
+  incr steps_after [expr { [llength $order] - 1 }]
+  set old_nets {}
+  foreach flop $ordered {
+    set si [$flop findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  lappend old_nets [$out_pin getNet]
+  $out_pin disconnect
+  set net $head
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $out_pin connect $net
+  foreach name [lsort -unique [lmap old $old_nets { $old getName }]] {
+    set old [$block findNet $name]
+    if { $old ne "NULL" } {
+      scan_drop_idle_buffers $old
+    }
+  }
+  puts $scan_report "chain $chain_index length [llength $ordered] leaf nets [llength $order]"
+  foreach flop $ordered {
+    puts $scan_report "  [$flop getName]"
+  }
+  incr chain_index
+}
+close $scan_report
+puts "clock_balance: $chain_index chains in clock order, leaf steps $steps_before before, $steps_after after"
+estimate_parasitics -placement
+
 # The committed constraints again, so that port budgets count from the
 # tree's mean arrival
 set ::clock_tree_built 1
@@ -406,24 +778,7 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 source $::env(DESIGN_DIR)/timing_report.tcl
 placed_timing_report 4_2_before_repair
+source $::env(DESIGN_DIR)/clock_report.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_balanced.odb
 
-# Slew and load first, since each gate's enable now runs to all its leaf
-# copies, then hold at both corners. Setup repair is left out: on the gate
-# enables fed from lane*_valid it stalled at -262 ps for over 600 passes
-# (half an hour) and passed no other endpoint.
-repair_design_helper
-repair_timing_helper -hold
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-source $::env(DESIGN_DIR)/clock_report.tcl
-placed_timing_report 4_2_clock_balance
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/4_2_clock_balance.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_2_clock_balance.sdc

@@ -15,9 +15,11 @@ set_global_routing_layer_adjustment M7 0.05
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Timing repair after global route fixes hold only, as after the tree: setup
-# repair stalled for half an hour on the gate enables fed from lane*_valid
+# Timing repair after global route as after the tree: setup with a bounded
+# number of passes, since it once stalled for half an hour on gate enables,
+# then hold
 rename repair_timing_helper repair_timing_helper_both
 proc repair_timing_helper { args } {
+  repair_timing_helper_both -setup -max_passes $::env(TREE_SETUP_PASSES) -max_iterations $::env(TREE_SETUP_ITERATIONS)
   repair_timing_helper_both -hold
 }

@@ -11,13 +11,18 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 # the register groups to each other
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 
-# Clock gates at the leaves of their trees, each in place of a leaf BUFx12f
+# Leaves whose registers span more than this (half perimeter, um) are cut in two
+export CLOCK_LEAF_SPAN = 50
+
+# Clock gate copies behind the leaf buffers of their trees, each driving the leaf's registers
 export CLOCK_LEAF_GATE = ICGx5_ASAP7_75t_R
 
 # Timing repair after balancing (clock_balance.tcl, a stage of its own),
 # against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+export TREE_SETUP_PASSES = 150
+export TREE_SETUP_ITERATIONS = 600
 
 # The stock metrics report took over ten minutes a stage on the top; each
 # stage's hooks write the figures we read

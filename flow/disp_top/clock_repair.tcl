@@ -1,0 +1,38 @@
+# Timing repair on the balanced tree, in a session of its own: repair_design
+# crashed (in findFlatDbNet) in the session that had rewired the leaves and the
+# scan chains, and ran cleanly on the same database read afresh.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_2_balanced.odb 4_cts.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source /opt/signoff/sdc.tcl
+
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# The committed constraints again, so that port budgets count from the
+# tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Slew and load first, since each gate's enable runs to all its leaf copies.
+# Setup repair then has a bounded number of passes: in run T10, on the gate
+# enables fed from lane*_valid, it stalled at -262 ps for over 600 passes
+# (half an hour), and in run T11 it passed 1,000 iterations at -269 ps on one
+# gate enable fed from a lane port. Hold last, at both corners.
+repair_design_helper
+repair_timing_helper -setup -max_passes $::env(TREE_SETUP_PASSES) -max_iterations $::env(TREE_SETUP_ITERATIONS)
+repair_timing_helper -hold
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source $::env(DESIGN_DIR)/clock_report.tcl
+source $::env(DESIGN_DIR)/timing_report.tcl
+placed_timing_report 4_3_clock_repair
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/4_3_clock_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_3_clock_repair.sdc
