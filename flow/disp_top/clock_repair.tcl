@@ -19,7 +19,8 @@ estimate_parasitics -placement
 # Setup repair then has a bounded number of passes: in run T10, on the gate
 # enables fed from lane*_valid, it stalled at -262 ps for over 600 passes
 # (half an hour), and in run T11 it passed 1,000 iterations at -269 ps on one
-# gate enable fed from a lane port. Hold last, at both corners.
+# gate enable fed from a lane port. In run T12 an iteration took eight
+# seconds. Hold last, at both corners.
 repair_design_helper
 repair_timing_helper -setup -max_passes $::env(TREE_SETUP_PASSES) -max_iterations $::env(TREE_SETUP_ITERATIONS)
 repair_timing_helper -hold
