@@ -15,14 +15,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Slew and load first, since each gate's enable runs to all its leaf copies.
-# Setup repair then has a bounded number of passes: in run T10, on the gate
-# enables fed from lane*_valid, it stalled at -262 ps for over 600 passes
-# (half an hour), and in run T11 it passed 1,000 iterations at -269 ps on one
-# gate enable fed from a lane port. In run T12 an iteration took eight
-# seconds. Hold last, at both corners.
+# Slew and load first, since each gate's enable runs to all its leaf copies,
+# then hold at both corners. Setup repair is left out. It does not converge
+# here and no option bounds it: in run T10 it stalled at -262 ps for over 600
+# passes on gate enables fed from lane*_valid; in run T12, with
+# -max_iterations 40, it ran past 70 iterations of eight seconds each while
+# the worst slack moved between -147 and -232 ps on the rank pointer loop and
+# the write buses. Setup stands as the tree leaves it and is reported.
 repair_design_helper
-repair_timing_helper -setup -max_passes $::env(TREE_SETUP_PASSES) -max_iterations $::env(TREE_SETUP_ITERATIONS)
 repair_timing_helper -hold
 
 set_placement_padding -global \

@@ -21,8 +21,6 @@ export CLOCK_LEAF_GATE = ICGx5_ASAP7_75t_R
 # against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export TREE_SETUP_PASSES = 150
-export TREE_SETUP_ITERATIONS = 40
 
 # The stock metrics report took over ten minutes a stage on the top; each
 # stage's hooks write the figures we read
