@@ -15,15 +15,17 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Slew and load first, since each gate's enable runs to all its leaf copies,
-# then hold at both corners. Setup repair is left out. It does not converge
-# here and no option bounds it: in run T10 it stalled at -262 ps for over 600
+# Slew and load only. Setup repair is left out: it does not converge here
+# and no option bounds it. In run T10 it stalled at -262 ps for over 600
 # passes on gate enables fed from lane*_valid; in run T12, with
 # -max_iterations 40, it ran past 70 iterations of eight seconds each while
 # the worst slack moved between -147 and -232 ps on the rank pointer loop and
-# the write buses. Setup stands as the tree leaves it and is reported.
+# the write buses. Hold repair is left out too: in run T12 it found 3,122
+# endpoints, and after 1,440 iterations (15 minutes, 3,812 buffers) it had
+# taken the total from -50.9 to -38.0 ns and stood at -73.0 ps on one route
+# store input. Both stand as the tree leaves them and are reported; the skew
+# behind them is the thing to fix.
 repair_design_helper
-repair_timing_helper -hold
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

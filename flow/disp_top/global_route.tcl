@@ -15,10 +15,9 @@ set_global_routing_layer_adjustment M7 0.05
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Timing repair after global route as after the tree: hold only, since setup
-# repair does not converge on this design and no option bounds it (see
-# clock_repair.tcl)
+# No timing repair after global route, as after the tree (see
+# clock_repair.tcl): slew and load only
 rename repair_timing_helper repair_timing_helper_both
 proc repair_timing_helper { args } {
-  repair_timing_helper_both -hold
+  puts "global_route: setup and hold repair left out, see clock_repair.tcl"
 }
