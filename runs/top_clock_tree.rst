@@ -68,3 +68,37 @@ With those fixed and the copies put ahead of the leaf buffers, T11 met three new
   -415 ps, a crossbar bus's -379 ps, the histograms' -289 ps, the drop counters' -248 ps. Setup
   repair passed 1,000 iterations at -269 ps and was stopped. The RTL now takes the lane entry, lane
   head and crossbar enables from flops, and the copies stand behind the leaf buffers.
+
+Run T12: copies behind the leaves, flop-fed lane and crossbar enables
+---------------------------------------------------------------------
+
+T12 is the top rebuilt from synthesis on the RTL whose lane entry, lane head and crossbar enables
+come from flops (placed WNS -35.2 ps, TNS -7.4 ns at SS). Its tree: 57 leaves longer than 50 um cut
+in two, 146 gates moved to 922 leaf copies, 155 register groups, 1,300 group delay buffers and 181
+leaf delay buffers, and 1,241 leaf steps left in the scan chains (9,665 before).
+
+.. list-table:: Clock arrival before repair (``clock_report``, 15,872 registers)
+   :header-rows: 1
+
+   * - corner
+     - mean ps
+     - registers ps
+     - port registers, from the mean
+     - bank clock pins ps
+   * - slow
+     - 906.6
+     - 886.1 to 950.3
+     - -19.1 to +43.7 (3,595)
+     - 624.5 to 645.3
+   * - fast
+     - 526.9
+     - 497.4 to 586.0
+     - -28.1 to +59.1
+     - 361.5 to 372.4
+
+The port registers meet R6 (44.4 ps) at SS and miss it by 15 ps at FF. After slew repair the worst
+setup was -203.6 ps, on the rank pointer loop's own gate enable, and the rank pointer paths failed
+by up to 186 ps: one such path launched from a leaf 54 ps after the mean and was captured 78 ps
+before it (early arrival at SS). Setup repair did not converge: with ``-max_iterations 40`` it ran
+past 70 iterations of eight seconds each while the worst slack moved between -147 and -232 ps, and
+was stopped. The flow now leaves setup as the tree leaves it and repairs hold only.

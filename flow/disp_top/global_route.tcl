@@ -12,6 +12,11 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+# Run T12 left four units of overflow after 20 extra iterations, all in
+# one row of gcells at y = 88.4 um whose horizontal capacity is 0, so no
+# iteration could clear them; the rest was clear by iteration 10. The
+# detailed router takes such spots; global route goes on with them.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
