@@ -155,7 +155,26 @@ typical-only views and are estimates.
      -
      -
      - 52,240 synthesized cells
+   * - T11
+     - top
+     - clock tree and balancing, stopped in setup repair
+     - -77.1 placed, -269 after the tree
+     - -51,798.7 placed
+     - -152.0 after the tree
+     -
+     -
+     -
+   * - T12
+     - top
+     - clock tree, slew repair only; global route with four units of overflow allowed
+     - -38.4 placed, -210.8 after the tree
+     - -6,621.1 placed, -218,909.0 after the tree
+     - -172.3 after the tree
+     -
+     -
+     - 106,944 um2 design area after the tree
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
-``bank_route_signoff.rst`` (F4, S1 and the ECO), ``top_placement.rst`` (T1 to T7),
+``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S6),
+``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T12),
 ``protocol_models.rst`` and ``bench_mutants.rst``.

@@ -73,7 +73,7 @@ Run T12: copies behind the leaves, flop-fed lane and crossbar enables
 ---------------------------------------------------------------------
 
 T12 is the top rebuilt from synthesis on the RTL whose lane entry, lane head and crossbar enables
-come from flops (placed WNS -35.2 ps, TNS -7.4 ns at SS). Its tree: 57 leaves longer than 50 um cut
+come from flops (placed WNS -38.4 ps, TNS -6.6 ns at SS, from its placement timing report). Its tree: 57 leaves longer than 50 um cut
 in two, 146 gates moved to 922 leaf copies, 155 register groups, 1,300 group delay buffers and 181
 leaf delay buffers, and 1,241 leaf steps left in the scan chains (9,665 before).
 

@@ -17,9 +17,9 @@ the north edge that faces the spine.
 
 **The design is not signed off.** The bank partition is signed off: its whole sign-off run on its
 ECO database, rebuilt from the committed scripts, ends SIGNOFF PASS (run S6, figures in
-`runs/signoff.csv`). The top is placed at full
-size with all 24 macros and has a clock tree, but it is not routed. The open items are listed below
-and in `signoff/pending`.
+`runs/signoff.csv`). The top is placed at full size with all 24 macros and has its clock tree (run
+T12); its setup and hold are not repaired after the tree, since repair did not converge there. The
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ and in `signoff/pending`.
 | cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
 | cells of the top's own logic (estimate) | about 19,000 | 52,680 synthesized (see below) | top run T4 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
-| setup at SS, 888 ps, with OCV | 0 | bank: +1.9 ps at sign-off on the ECO database; top placed: -4.2 ps (run T9), after the tree: not met (run T10) | bank run S4, top runs T9 and T10 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +1.9 ps at sign-off on the ECO database; top placed: -38.4 ps (run T12), after the tree: -210.8 ps, not repaired | bank run S6, top run T12 |
 | hold at SS and FF | 0 | bank: +6.7 ps at sign-off; top: not routed | bank run S4 |
 | SLVT share | at most 28% | bank routed: 0.6% (145 of 24,854 cells); top placed: 3.4% (2,418 cells) | `scripts/slvt_share.tcl` on bank run F4, top run T8 |
 | idle standard-cell power | at most 15% of workload | estimates only: bank 6.6%, placed top with routed banks 6.3% (no top tree) | `scripts/idle_power.py`, runs/own_checks.rst |
@@ -84,18 +84,20 @@ Closed in this state:
 - specification, interface, review table and the reference model with its cases,
 - the protocol models (both pass, at the sizes that `doc/specification.rst` gives),
 - the full RTL at full size, the twelve bench runs (all pass), coverage and mutants in CI,
-- the top's placed timing (-4.2 ps in run T9, after the RTL timing changes),
+- the top's placed timing (-4.2 ps in run T9; -38.4 ps in run T12, after the enable changes),
 - the bank partition from RTL to GDS and its ECO, with every sign-off check passing and its figures recorded.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's clock tree: with clock gates at the roots of their trees the enables lost up to 472 ps,
-  and with the gates copied to the leaves the route store's enable came from `lane1_valid` through 30
-  buffers. The route store now rotates from a flop (commit after run T10), but the top has not been
-  rebuilt with that RTL, and hold repair after the tree stalled at -89 ps on scan inputs,
+- the top's clock tree (run T12, runs/top_clock_tree.rst): registers within -21/+44 ps of the mean
+  at SS, port registers -28/+59 ps at FF (R6 allows 44); after it the rank pointer loop fails setup
+  by up to 211 ps, and neither setup nor hold repair converged (T12), so both are left out of the
+  flow and stand unrepaired,
 - the top's routing, GDS, views and whole `signoff run`, and the flat timing, idle power and IR-split
   checks that need them (`make checks`, scripts written and exercised, each exits 2 until then),
-- RTL freeze, which waits for the top's tree to show that no more gate enables need flops.
+- RTL freeze: the lane entry, lane head and crossbar enables now come from flops (after run T11);
+  the rank pointer loop's own gate enables (-204 ps after the tree in T12), the histograms' and the
+  drop counters' still come from logic, so the RTL is not frozen.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
