@@ -20,9 +20,9 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# No timing repair after global route, as after the tree (see
-# clock_repair.tcl): slew and load only
-rename repair_timing_helper repair_timing_helper_both
-proc repair_timing_helper { args } {
-  puts "global_route: setup and hold repair left out, see clock_repair.tcl"
-}
+# No repair after global route. Setup and hold repair are left out as after
+# the tree (see clock_repair.tcl). Slew and load repair on the global route's
+# parasitics took 12 minutes for 1,000 of 77,000 drivers in run T12, after
+# 33,000 had taken 8, and was stopped; slew and load were repaired after
+# the tree on placement parasitics.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
