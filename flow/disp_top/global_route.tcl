@@ -17,6 +17,18 @@ set_global_routing_layer_adjustment M7 0.05
 # iteration could clear them; the rest was clear by iteration 10. The
 # detailed router takes such spots; global route goes on with them.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# The stock stage ends with an incremental route that takes no arguments of
+# ours and stopped on the same spots (GRT-0116, run T12): it gets
+# -allow_congestion too
+if { [info commands ::global_route_stock] eq "" } {
+  rename ::global_route ::global_route_stock
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    ::global_route_stock {*}$args
+  }
+}
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
