@@ -102,3 +102,17 @@ by up to 186 ps: one such path launched from a leaf 54 ps after the mean and was
 before it (early arrival at SS). Setup repair did not converge: with ``-max_iterations 40`` it ran
 past 70 iterations of eight seconds each while the worst slack moved between -147 and -232 ps, and
 was stopped. The flow now leaves setup as the tree leaves it and repairs hold only.
+
+Global route of T12
+-------------------
+
+With the spine's layer adjustments (M2 0.35, M3 0.25, M4 and M5 0.10, M6 and M7 0.05) global route
+cleared its overflow by the tenth extra iteration except for four units in one row of gcells at
+y = 88.4 um, where the horizontal capacity is 0 (nets ``rs_data[255]``, ``rs_data[766]``,
+``rs_data[767]`` and one buffer net, x = 151 to 306 um), and ran all 30 extra iterations on them. The
+final usage was 36.5% (M2 52%, M3 44%, M4 53%, M5 28%, M6 26%, M7 6%), 3,863 mm of wire, 77,112
+nets. A run with lower adjustments (M2 0.20, M3 0.15, 0.05 and 0 above) met the same spots. The flow
+now allows that overflow, for the detailed router to take. Slew and load repair on the global
+route's parasitics slowed to 12 minutes a thousand drivers after 33,000 of 77,000 and was stopped;
+the stage now runs without incremental repair. Its last stock incremental route stopped on the same
+spots (GRT-0116) until it too was given ``-allow_congestion``.
