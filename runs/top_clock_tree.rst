@@ -111,7 +111,8 @@ cleared its overflow by the tenth extra iteration except for four units in one r
 y = 88.4 um, where the horizontal capacity is 0 (nets ``rs_data[255]``, ``rs_data[766]``,
 ``rs_data[767]`` and one buffer net, x = 151 to 306 um), and ran all 30 extra iterations on them. The
 final usage was 36.5% (M2 52%, M3 44%, M4 53%, M5 28%, M6 26%, M7 6%), 3,863 mm of wire, 77,112
-nets. A run with lower adjustments (M2 0.20, M3 0.15, 0.05 and 0 above) met the same spots. The flow
+nets. A run with lower adjustments (M2 0.20, M3 0.15, 0.05 and 0 above) still had 15 spots at its
+fifth extra iteration, 8 of them in the same row, when it was stopped. The flow
 now allows that overflow, for the detailed router to take. Slew and load repair on the global
 route's parasitics slowed to 12 minutes a thousand drivers after 33,000 of 77,000 and was stopped;
 the stage now runs without incremental repair. Its last stock incremental route stopped on the same
