@@ -38,3 +38,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # 33,000 had taken 8, and was stopped; slew and load were repaired after
 # the tree on placement parasitics.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# The kit has no antenna diode (GRT-0246), so antenna repair here finds
+# nothing to insert; after it, in run T12, the stage's last parasitics
+# estimate found no global route (EST-0005) and stopped. It is left out.
+set ::env(SKIP_ANTENNA_REPAIR) 1
