@@ -166,11 +166,11 @@ typical-only views and are estimates.
      -
    * - T12
      - top
-     - clock tree, slew repair only; global route with four units of overflow allowed
-     - -38.4 placed, -210.8 after the tree
-     - -6,621.1 placed, -218,909.0 after the tree
-     - -172.3 after the tree
-     -
+     - clock tree, slew repair only; global route with five units of overflow allowed, no repair
+     - -38.4 placed, -210.8 after the tree, -712.4 at global route
+     - -6,621.1 placed, -218,909.0 after the tree, -1,671,376.9 at global route
+     - -172.3 after the tree, -294.3 at global route
+     - 5 units
      -
      - 106,944 um2 design area after the tree
 

@@ -117,3 +117,10 @@ now allows that overflow, for the detailed router to take. Slew and load repair 
 route's parasitics slowed to 12 minutes a thousand drivers after 33,000 of 77,000 and was stopped;
 the stage now runs without incremental repair. Its last stock incremental route stopped on the same
 spots (GRT-0116) until it too was given ``-allow_congestion``.
+
+The stage then ran to its end (run T12, ``5_1_grt.odb``). Timed on the global route's parasitics,
+without repair, setup stood at -712.4 ps at SS (TNS -1,671 ns) and hold at -294.3 ps. The worst
+endpoints are the write-bus inputs of the far banks (``u_bank6/wr_bus[614]`` -712.4 ps,
+``u_bank7/wr_bus[40]`` -664.4 ps) and the read data outputs (``rd_data[61]`` -640.0 ps): the spine's
+long nets, buffered for placement estimates on M5's resistance, run on the lower layers in the global
+route. Detailed routing was not started with timing this far off.

@@ -18,8 +18,8 @@ the north edge that faces the spine.
 **The design is not signed off.** The bank partition is signed off: its whole sign-off run on its
 ECO database, rebuilt from the committed scripts, ends SIGNOFF PASS (run S6, figures in
 `runs/signoff.csv`). The top is placed at full size with all 24 macros and has its clock tree (run
-T12); its setup and hold are not repaired after the tree, since repair did not converge there. The
-open items are listed below and in `signoff/pending`.
+T12) and a global route (setup -712.4 ps at SS on the spine's long nets, no repair); it is not
+detailed-routed. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -58,13 +58,13 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -k signoff` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level and the project's own checks (hours) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top level, stage by stage (run so far through the tree) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top level, stage by stage (run so far through global route) |
 | `make checks` | flat timing, idle power ratio and IR split on the routed levels |
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
 | `scripts/scan_shift.py ODB` | scan shift simulation through every chain of a placed database |
 | `scripts/slvt_share.tcl ODB` | SLVT share of a placed or routed database |
 
-`make ci` took 16.5 minutes from a clean clone with an empty HOME (every check passed, the lock check
+`make ci` took 15 minutes from a clean clone with an empty HOME (every check passed, the lock check
 being N/A outside the project's own workspace). Each flow stage keeps a hash of its inputs and runs again only when their content changes. `build/` is
 where every result goes. It is never committed.
 
@@ -93,8 +93,10 @@ Open, each with its figure in `signoff/pending`:
   at SS, port registers -28/+59 ps at FF (R6 allows 44); after it the rank pointer loop fails setup
   by up to 211 ps, and neither setup nor hold repair converged (T12), so both are left out of the
   flow and stand unrepaired,
-- the top's routing, GDS, views and whole `signoff run`, and the flat timing, idle power and IR-split
-  checks that need them (`make checks`, scripts written and exercised, each exits 2 until then),
+- the top's routing: global route runs (T12), but timed on its parasitics the write buses to the far
+  banks and the read data outputs fail by up to 712 ps; no detailed route, GDS, views or whole
+  `signoff run` of the top yet, nor the flat timing, idle power and IR-split checks that need them
+  (`make checks`, scripts written and exercised, each exits 2 until then),
 - RTL freeze: the lane entry, lane head and crossbar enables now come from flops (after run T11);
   the rank pointer loop's own gate enables (-204 ps after the tree in T12), the histograms' and the
   drop counters' still come from logic, so the RTL is not frozen.
