@@ -87,6 +87,13 @@ where every result goes. It is never committed.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 
+## RTL freeze
+
+The RTL is frozen at commit bc5ee80 (2026-12-25, the ninth clk scan chain), the RTL that runs T18
+and T19 take from synthesis: bench 16/16, line and branch coverage over 90% (in CI), four-state
+reset simulation, mutants 30/30 and 18/20 caught. From here an RTL change needs a reason from a
+report, a review finding or a failing test, written in its commit message.
+
 ## What is closed and what is open
 
 Closed in this state:
@@ -127,8 +134,9 @@ Open, each with its figure in `signoff/pending`:
 - the top's views, the drc check and a whole `signoff run` of the top (drc included) have not been
   run on a routed top. Detailed routing of the top takes about three hours on 7 threads, and no top
   on the current RTL has been routed;
-- RTL freeze: the RTL is not frozen. The leaf gate enables that come from logic (rank pointer loop,
-  histograms, drop counters; 257 endpoints at T17's global route) are still to be moved to flops.
+- RTL changes that the reports still point to, each to be made under the freeze rule below: the
+  leaf gate enables that come from logic (rank pointer loop, histograms, drop counters; 257
+  endpoints at T17's global route) and the read control's stage_table fanout (T18's classes).
 
 Passed on the routed T12 at sign-off (without drc): lock, design, size, structure, equiv,
 placement, macros, grid, power, parasitics, corners, lvs (traced, the kit has no LVS deck),
