@@ -272,8 +272,35 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T18-cb
+     - top
+     - T18's tree, global route with the upsizing and the clock tree balanced again on its parasitics
+     - -377.4 at global route
+     - -840,049.4 at global route
+     - -152.6 at global route
+     -
+     -
+     -
+   * - T18-bd
+     - top
+     - T18's placement, tree with buffers every 60 um of tree wire, global route as T18-cb
+     - -415.0 at global route
+     - -867,111.0 at global route
+     - -165.5 at global route
+     -
+     -
+     -
+   * - T19
+     - top
+     - frozen RTL; T18's tree and T18-vs's global route through detailed route, GDS, views and a whole sign-off
+     - -491.6 at sign-off (SS), -499.7 flat
+     - -993,400 at sign-off (SS)
+     - -138.0 at SS, -118.1 at FF
+     -
+     - 0 router violations; sign-off drc PASS
+     - 14,470 um2 standard cells
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
-``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12 routed), ``top_global_route.rst`` (T17, T18 and the top grid),
+``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12 and T19 routed), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
 ``protocol_models.rst`` and ``bench_mutants.rst``.

@@ -254,3 +254,99 @@ It upsized 8,873 drivers and took 6 minutes. The write buses gained little, sinc
 stands 364 ps late on its gated leaf, so the clock is the next step there. The upsizing is now part
 of the stage by default (``GRT_RESIZE_SLEW`` = 120; commit of this record). No top has been
 detail-routed with it.
+
+Trial T18-cb: the clock tree balanced again on the global route's parasitics
+----------------------------------------------------------------------------
+
+The tree stage balances the register groups, the early leaves and the bank pins on placement
+estimates, with chains of BUFx2 delay buffers (``clk_delay_N``). Routed, they move apart: at T18-vs's
+global route the registers spread from 892.9 to 1,082.9 ps at SS (2% to 98%: 910.0 to 1,014.2 ps),
+and the worst write-bus path (``u_crossbar.g_bus[1].bus_token[3]`` to ``u_bank7/wr_bus[303]``,
+-416.3 ps) launched at 1,063.9 ps from a gated leaf whose chain had been sized on placement
+estimates, while bank 7's registers see their clock at about 934 ps (pin 678 ps, 256 ps inside).
+
+``flow/disp_top/clock_rebalance.tcl``, sourced by the global-route stage after the upsizing, takes
+each register clock pin and each bank pin (at its arrival plus the bank's insertion delay) at SS,
+walks up to the clock port, and finds the delay chains on the way. In rounds from the taps down, each
+chain not yet moved is shortened or lengthened by whole stages (25 ps, within 15 ps left alone) so
+that the mean of the sinks below it comes to the mean of all sinks. A removed stage hands its loads
+to the net ahead of it; a new stage is made in the database at the chain's end (the resizer's
+``insert_buffer`` stopped with ``EST-0104`` in a dry run on placement estimates). The edits are
+chosen before each incremental route and applied inside it, then legalized; the stage estimates
+the global route's parasitics again after each round. On T18's tree (same tree database as T18-vs,
+the flow's own stage with the rebalance added, 3 threads, 28 minutes for the stage)::
+
+  clock_rebalance: before: 16102 sinks at slow, mean 949.8 ps, from 892.9 to 1082.9 ps, 2% to 98%: 910.0 to 1014.2 ps
+  clock_rebalance: round 1, mean 949.8 ps, 156 chains, 104 to move
+  clock_rebalance: 150 stages removed, 29 added
+  clock_rebalance: after round 1: 16102 sinks at slow, mean 950.0 ps, from 913.6 to 1057.8 ps, 2% to 98%: 925.8 to 986.5 ps
+  clock_rebalance: round 2, mean 950.0 ps, 306 chains, 87 to move
+  clock_rebalance: 80 stages removed, 7 added
+  clock_rebalance: after round 2: 16102 sinks at slow, mean 948.2 ps, from 913.6 to 1057.8 ps, 2% to 98%: 925.8 to 978.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - T18-vs
+     - T18-cb
+   * - WNS / TNS
+     - -430.6 ps / -886 ns
+     - -377.4 ps / -840 ns
+   * - write buses (endpoints, worst ps, total ns)
+     - 2,974 -416.3 -322.4
+     - 3,189 -377.4 -343.2
+   * - crossbar / rank / read control (endpoints, worst ps)
+     - 1,045 -343.3 / 552 -384.4 / 471 -296.4
+     - 952 -265.2 / 586 -365.4 / 362 -265.7
+   * - hold at FF: failing endpoints, lanes' worst
+     - 3,192, -89.5 ps
+     - 2,477, -114.3 ps
+   * - worst hold (report_worst_slack -min)
+     - -132.3 ps
+     - -152.6 ps
+   * - port registers from the mean at SS
+     - -56.9 to +133.1 ps
+     - -30.2 to +109.6 ps
+   * - bank clock pins at SS
+     - 670.1 to 736.1 ps
+     - 686.8 to 708.4 ps
+
+The worst setup gained 53 ps and the crossbar, rank and read control lost endpoints. The write buses
+lost their worst path but gained total, since the banks' pins were pulled together (banks 0 and 1
+later by about 30 ps, 4 to 7 earlier by about 35 ps). Hold failed at 715 fewer endpoints, but the
+lanes' input-port hold grew by 24 ps: their port registers sit on late leaves that have no chain
+to shorten (up to +109.6 ps of the mean), and the registers below the mean moved later. A late
+leaf with no chain can only be met by the rest of the tree moving later, which this step does not
+do. The rebalance is in the stage by default from the commit that follows this record
+(``GRT_CLOCK_REBALANCE`` = 0 turns it off); the routed run T19 was globally routed before it, as
+T18-vs.
+
+Reading of the lanes' input hold on T18-cb. A probe session (global route run again on T18-cb's
+``5_1_grt.odb`` with the stage's settings, parasitics from it) listed the 1,326 registers behind
+the lane inputs: the latest stands at 975.2 ps at SS against the mean of 948.2 ps (+27 ps), yet
+the hold paths from the lane inputs fail at FF. The worst, ``lane1_data[78]`` to
+``g_lane[1].u_lane.g_entry[0].stored_data[78]``, at FF::
+
+     6   38.72   23.70   34.00  338.01 ^ clkbuf_3_1_0_clk_gates1/Y (BUFx12f_ASAP7_75t_R)
+     ...
+    22   98.38   36.07   25.53  466.10 ^ clkbuf_1_0_0_g_lane[1].u_lane.g_entry[0].gated_clk/Y (BUFx12f_ASAP7_75t_R)
+     2    4.25   12.60  134.63  600.73 ^ clkbuf_leaf_25_g_lane[1].u_lane.g_entry[0].gated_clk/Y (BUFx12f_ASAP7_75t_R)
+    13   13.48   22.48   25.22  625.95 ^ clk_leaf_gate_419/GCLK (ICGx5_ASAP7_75t_R)
+                 23.31    2.45  628.40 ^ g_lane[1].u_lane.g_entry[0].stored_data[78]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+The input delay counts from the register nearest the mean (``u_read_control.response_data[709]``,
+505.8 ps at FF), and the lane register's clock arrives 122.6 ps after it. One net of the lane
+entry's gated tree reaches 22 leaf buffers (98 fF) along the lane column, and its far leaf sees 134.6
+ps of wire delay at FF. A wire's delay does not scale with the corner as the cells' does, so the
+same leaf that stands 27 ps late at SS stands about 88 ps late at FF against the FF mean, and
+balancing at SS alone cannot match both corners. The next change is in the tree stage: shorter
+nets in the gated trees (a wire-length bound or more levels where the sinks lie along a column),
+so that no leaf's arrival is dominated by wire.
+
+Trial T18-bd: buffers along the tree's long wires. T18's placement taken through the tree stage
+and the global route (with the rebalance) again, with ``-distance_between_buffers 60`` given to the
+tree builder (``CLOCK_TREE_BUF_DISTANCE`` = 60; unset in the flow). The registers' mean at SS fell
+from 948 to 903 ps, but the worst setup at the global route was -415.0 ps (TNS -867 ns) against
+T18-cb's -377.4 ps, the lanes' input hold stayed at -119.3 ps and the worst hold was -165.5 ps.
+The lane entry's long gated-tree net was not split. The option stays unset.

@@ -1,5 +1,5 @@
-Top routed (run T12) and global routes of T15 and T16
-=====================================================
+Top routed (runs T12 and T19) and global routes of T15 and T16
+==============================================================
 
 First full pass of the top: run T12's global route (tree of T12, no timing repair after the
 tree, see ``top_clock_tree.rst``) taken through detailed route, fill, the final report and the GDS
@@ -92,3 +92,92 @@ pass), gatesim, rtl, frozen, drc, rebuilt, faults and record.
 The run ended SIGNOFF FAIL: 16 passed; failed crossings (configuration, since mended), ir, slack,
 clocks, electrical, levels and goals. ``scripts/ir_split.py`` on this run and the bank's S6:
 VDD 3.909% and VSS 4.220% against 3% in all: FAIL.
+
+
+Run T19: the top on the frozen RTL, routed and signed off whole
+---------------------------------------------------------------
+
+T19 takes the frozen RTL (commit bc5ee80) and the flow of commit 5f1aa9a through detailed route,
+fill, the final report, the GDS merge and the hand-off views. Its synthesis, floorplan, placement
+and tree are run T18's; its global route is trial T18-vs's (``runs/top_global_route.rst``): the
+stage's committed scripts at that commit, whose upsizing default equals the trial's setting, on
+the same tree database. Like T12 it is routed with timing far off, as a full pass on the frozen RTL
+that shows every class of violation, not as a candidate for sign-off.
+
+Detailed route (``make top-route TOP_CORES=12``): 1 h 42 min for ``detailed_route`` (1 h 46 min
+for the step), peak 36.6 GB. Violations after each iteration: 53,807, 9,674, 7,146, 273, 57, 52,
+52, then 0. 3,460.9 mm of wire (M2 598, M3 853, M4 879, M5 439, M6 507, M7 185 mm) and 1,581,140
+vias; no antenna violation (the kit has no antenna rules). Twelve threads took about half the time
+of T12's seven. ``make top-final`` (fill, extraction, final report, GDS merge): 14 minutes.
+
+.. image:: ../doc/images/disp_top_route_t19.png
+
+Cells by unit on T19's ``6_final.odb`` (``make top-image``, the colours of T12's picture).
+
+Final report of the flow (extracted parasitics for each corner): setup -491.6 ps at SS
+(``u_bank6/wr_bus[744]``), TNS -1,089.7 ns; hold -138.0 ps at SS and -118.1 ps at FF. Register clock
+arrival at SS 896.2 to 1,113.1 ps (mean 957.0), port registers -60.8 to +156.2 ps of the mean; bank
+clock pins 680.9 to 759.3 ps. The routed worst slack is 61 ps below the global route's (-430.6 ps).
+
+Sign-off, whole (``signoff run signoff/disp_top.toml``, 72 minutes)
+-------------------------------------------------------------------
+
+Every check ran, drc included. PASS: lock, size, design, bench (16 of 16), structure, placement,
+equiv, coverage, grid, crossings, gatesim (24 of 24), macros, rtl, mutants, parasitics, corners,
+lvs (traced; the kit has no LVS deck), power, drc (3 of 3), exceptions, constrained, sdc, routing,
+levels and goals. N/A: frozen, rebuilt, faults (none listed) and antenna (no rules in the kit).
+
+* slack (open): setup -491.6 ps at SS func (7,895 of 43,277 endpoints, TNS -993.4 ns,
+  ``u_crossbar.g_bus[2].bus_data[130]`` to ``u_bank6/wr_bus[744]``), -236.6 ps at TT, -82.6 ps at
+  FF; output setup -461.6 ps at SS (``rd_data[300]``, 836 of 2,289); hold -138.0 ps at SS (2,133
+  endpoints), -109.4 ps at TT, -118.1 ps at FF (3,381 endpoints); the same in shift. The pulse-width
+  misses of T12 are gone.
+* clocks (open): port-register skew 156.2 ps at SS, 135.6 ps at TT, 122.1 ps at FF (limit 44.4 ps;
+  ``u_read_control.response_data[881]`` on the latest gated tree), 363 of 16,171 clock pins over 60
+  ps of slew at TT (120.8 ps at ``u_segment_table.g_buffer[0].buffer_start[70]``), against 3,336
+  pins in T12.
+* electrical (open): 2,276 slew pins over 320 ps at SS (769.5 ps on a logic net), 1,198 at TT, 1,010
+  at FF; one capacitance pin over (46.9 fF against 46.1). ``scan_en`` no longer appears: the leaf
+  gate copies' SE pins have buffer trees (T12: 6,863 slew pins, led by ``scan_en`` at 1.208 ns).
+* ir: static drop 1.289% on VDD (9.02 mV at ``u_bank6``) and 1.287% on VSS, within the top's 2%.
+  The placed estimate of ``make top-ir-probe`` read 1.29%. The item failed only on the pending row
+  that T12's drop had needed, which the sign-off asked to remove.
+* record: runs/signoff.csv had no row for the top.
+
+The run ended SIGNOFF FAIL: 25 passed; failed ir (the stale pending row) and record; open slack,
+clocks and electrical. The pending row was removed, the remaining rows take T19's figures, and the
+whole run was repeated with ``--record`` (below).
+
+The worst setup path at SS (sign-off's report)::
+
+      1.0728 ^ u_crossbar.g_bus[2].bus_data[130]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  2  63.8404 0.0251 0.1316 1.5038 v place45322/Y (BUFx12f_ASAP7_75t_L)
+  2  45.7107 0.1292 0.2857 1.7894 v place45321/Y (BUFx4f_ASAP7_75t_L)
+  1  30.5457 0.0417 0.1938 1.9833 v wire58680/Y (BUFx8_ASAP7_75t_L)
+  1  17.1718 0.0432 0.1330 2.1163 v wire58679/Y (BUFx6f_ASAP7_75t_L)
+                    0.0169 2.1332 v u_bank6/wr_bus[744] (disp_bank)
+             ...    0.0009 1.5645 ^ u_bank6/clk (disp_bank)
+                           -0.4916   slack (VIOLATED)
+
+The crossbar register launches 141 ps after bank 6's registers see their clock (pin 676.5 ps plus
+256 ps inside), and 922 ps pass from its output to the bank's pin, 480 ps of them in two stages
+that drive 45.7 and 30.5 fF of routed bus. The first is what the global route's rebalancing of the
+tree addresses (trial T18-cb), the second repeaters on long nets (trial T18-wl).
+
+Own checks on T19
+-----------------
+
+* ``scripts/flat_timing.tcl`` (top and the bank's ECO netlist and SPEF for each copy): setup
+  -499.7 ps at SS func (9,003 endpoints) and -142.3 ps at FF func; hold -138.0 ps at SS func and
+  -119.9 ps at FF func, -115.1 / -54.1 ps in shift; setup in shift passes; port-register skew 169.4 ps
+  at SS and 131.0 ps at FF against 44.4 ps: FAIL. 407 top and 1,288 bank drivers are unannotated.
+* ``scripts/slvt_share.tcl``: 3.2% (2,708 of 85,127 standard cells), limit 28%: PASS.
+* ``scripts/idle_power.py`` (TT, standard cells, clock tree included): idle 34.72 mW against the
+  workload's 236.60 mW, 14.7%, limit 15%: PASS, with little room. 30.7 mW of the idle power is in
+  the clock tree (T12: 12.8%).
+* ``scripts/scan_shift.py`` with the bank's ECO database: 26 chains, 43,747 of 43,747 scan flops,
+  no wrong or unknown bit (Icarus, 7,205 cycles, 22 minutes): PASS.
+* ``scripts/ir_split.py`` first ran while the sign-off was still writing and failed on the stale
+  pending row's item, which it cannot read; it is run again on the repeated sign-off (below).
+* The hand-off views (``make top-views``): GDS, LEF, netlist, SDC, and a Liberty view and SPEF for
+  each corner, each Liberty view written in a session with one corner loaded.

@@ -18,15 +18,15 @@ the north edge that faces the spine.
 **The design is not signed off.** The bank partition is signed off: its whole sign-off run on its
 ECO database, rebuilt from the committed scripts, ends SIGNOFF PASS (run S6, figures in
 `runs/signoff.csv`). It was rebuilt from a clean checkout on a new machine and passed again on the
-current RTL (runs S8 to S10, runs/bank_closure.rst). The top has been taken through detailed route
-and GDS once, as a first pass with no timing repair after its clock tree (run T12: route clean,
-setup -618.7 ps and hold -251.8 ps at sign-off). On the current RTL and grid it has been taken to
-global route (run T18, setup -444.6 ps, runs/top_global_route.rst). The open items are listed below
-and in `signoff/pending`.
+current RTL (runs S8 to S10, runs/bank_closure.rst). The top on the frozen RTL has been taken
+through detailed route, GDS and hand-off views and signed off whole, drc included (run T19,
+runs/top_route.rst): 25 checks pass, drc, routing, lvs and a static IR drop of 1.29% among them,
+and timing, clocks and electrical stay open (setup -491.6 ps at SS, hold -138.0 ps, port-register
+skew 156.2 ps). The open items are listed below and in `signoff/pending`.
 
-![Routed top, run T12](doc/images/disp_top_route_t12.png)
+![Routed top, run T19](doc/images/disp_top_route_t19.png)
 
-The routed top of run T12 (die 601.1 x 328.1 um, see runs/top_route.rst): cells by unit from its
+The routed top of run T19 (die 601.1 x 328.1 um, see runs/top_route.rst): cells by unit from its
 final database, the eight banks above and below the spine.
 
 ## Targets and results
@@ -39,12 +39,13 @@ final database, the eight banks above and below the spine.
 | cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
 | cells of the top's own logic (estimate) | about 19,000 | 52,680 synthesized (see below) | top run T4 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off on the ECO database; top routed: -618.7 ps at sign-off (run T12, no repair after the tree); top at global route on the current RTL: -444.6 ps (run T18) | bank run S10, top runs T12 and T18 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed: -251.8 ps at FF (run T12, no hold repair); top at global route: -134.9 ps at FF (run T18) | bank run S10, top runs T12 and T18 |
-| SLVT share | at most 28% | bank routed: 0.6% (145 of 24,854 cells); top routed: 4.5% (3,384 of 74,516 cells) | `scripts/slvt_share.tcl` on bank run F4, top run T12 |
-| idle standard-cell power | at most 15% of workload | routed top with the bank's ECO netlist: 12.8% (27.97 of 217.99 mW, clock tree included) | `scripts/idle_power.py` on run T12, runs/top_route.rst |
-| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 3.51% VDD, 3.79% VSS on the old grid (fails its 2%); top placed, estimate on the current grid: 1.29% VDD, 1.29% VSS (not sign-off) | bank run S2, top run T12 at sign-off, `make top-ir-probe` on T17 with the current grid |
-| bank port-register skew | 44.4 ps | 26.4 / 20.1 / 16.0 ps at SS / TT / FF | bank run S2 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off on the ECO database; top routed: -491.6 ps at sign-off, -499.7 ps flat (run T19, no repair after the tree); top at global route with the tree balanced again: -377.4 ps (trial T18-cb) | bank run S10, top runs T19 and T18-cb |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed: -138.0 ps at SS, -118.1 ps at FF (run T19, no hold repair) | bank run S10, top run T19 |
+| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed: 156.2 / 135.6 / 122.1 ps; flat 169.4 ps at SS | bank run S2, top run T19 |
+| SLVT share | at most 28% | bank routed: 0.6% (145 of 24,854 cells); top routed: 3.2% (2,708 of 85,127 cells) | `scripts/slvt_share.tcl` on bank run F4, top run T19 |
+| idle standard-cell power | at most 15% of workload | routed top with the bank's ECO netlist: 14.7% (34.72 of 236.60 mW, clock tree included) | `scripts/idle_power.py` on run T19, runs/top_route.rst |
+| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% VDD, 1.29% VSS at sign-off | bank run S2, top run T19 |
+| top sign-off, whole run | SIGNOFF PASS | not signed off: 25 checks pass (drc, routing, lvs, ir, power among them); slack, clocks and electrical open | top run T19 |
 | bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank run S6 (`--record`), again S10 on the current RTL |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of commit 343f7fd (bank runs S9 and S10 too) |
 | coverage of lines and branches | 90% | passed | `signoff run ... --only coverage` |
@@ -102,48 +103,42 @@ Closed in this state:
 - the protocol models (both pass, at the sizes that `doc/specification.rst` gives),
 - the full RTL at full size, the twelve bench runs (all pass), coverage and mutants in CI,
 - the top's placed timing (-4.2 ps in run T9; -38.4 ps in run T12, after the enable changes),
-- a clean detailed route of the full-size top and its GDS merged with the banks (run T12),
+- a clean detailed route of the full-size top, its GDS merged with the banks and its hand-off views
+  (runs T12 and T19; T19 on the frozen RTL, with drc, routing, lvs and IR passing at sign-off),
 - the bank partition from RTL to GDS and its ECO, with every sign-off check passing and its figures recorded.
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing. The first routed top (run T12, runs/top_route.rst) had no timing repair after
-  its tree: at sign-off setup is -618.7 ps at SS (9,759 endpoints), the rd_data outputs -665.8 ps,
-  hold -251.8 ps at FF, and 18 read-control clock pins miss pulse width. Since then the register
-  read has two stages, the read control keeps a select register for each 32-bit group, the global
-  route puts critical nets on the low-resistance layers, and the top has a ninth scan chain. On
-  that RTL the global route stands at -444.6 ps (run T18, TNS -1,104 ns, 9,255 endpoints), led by the
-  write buses to the far banks (3,201 endpoints), the crossbar, the rank pointer loop and the read
-  control's stage registers. Upsizing the repair buffers on the global route's parasitics, now part of
-  the stage, took it to -430.6 ps and TNS -886 ns on T18's tree (trial T18-vs). Setup repair after the tree
-  and after global route does not converge in useful time (run T17-vr) and is left out of the flow.
-  The next steps are a clock tree with far less insertion delay (the registers sit at about 940 ps
-  at SS, 450 ps of it in the delay chains that match the gated groups and the banks), a second
-  balancing of the tree on global-route parasitics, buffering of the write buses to the far banks,
-  and a bounded hold fix as a scripted ECO on the routed database;
-- the top's clock tree: port registers stand -56/+244 ps of the mean on the routed T12 (R6 allows
-  44 ps; -58/+137 ps at T18's global route), and 3,336 of 15,949 clock pins exceed the 60 ps slew at
-  TT, on leaf nets that run on M2 and M3; the tree is balanced on placement estimates;
-- electrical: 6,863 slew pins at SS on T12, led by `scan_en` at the leaf gate copies' scan enable
-  pins (1.208 ns), and 75 capacitance pins. The copies' SE pins now have buffer trees (232 buffers
-  in T17), not yet judged by sign-off on a routed top;
-- the top's static IR drop: 3.51% on VDD and 3.79% on VSS against its 2% share on T12's grid, so the
-  IR split fails too. The grid now has denser M7, M8 and M9 straps, for which a placed estimate with
-  sign-off's resistances reads 1.29%; sign-off has not judged it on a routed top;
-- flat timing fails with the above (setup -689.3 ps, hold -298.1 ps, port skew 268.4 ps at SS, T12);
-- the top's views, the drc check and a whole `signoff run` of the top (drc included) have not been
-  run on a routed top. Detailed routing of the top takes about three hours on 7 threads, and no top
-  on the current RTL has been routed;
-- RTL changes that the reports still point to, each to be made under the freeze rule below: the
+- the top's timing. The routed top on the frozen RTL (run T19, runs/top_route.rst) has no timing
+  repair after its tree: at sign-off setup is -491.6 ps at SS (7,895 endpoints, TNS -993 ns), the
+  rd_data outputs -461.6 ps, hold -138.0 ps at SS and -118.1 ps at FF (3,381 endpoints). The write
+  buses to the far banks lead: the crossbar's registers launch about 140 ps after the banks'
+  registers see the clock, and the buses run through placement-sized stages on long routed wire.
+  Setup repair after the tree and after global route does not converge in useful time (run T17-vr)
+  and is left out of the flow. The global-route stage now balances the tree again on its own
+  parasitics (trial T18-cb: -430.6 to -377.4 ps at global route), not yet routed; repeaters on long
+  nets after the tree are being tried (trial T18-wl). Further steps: shorter nets in the gated
+  trees (the lanes' input hold is set by one 22-load net whose far leaf sees 135 ps of wire delay at
+  FF), a register stage on the write buses if the repeaters do not close them, and a bounded hold
+  fix as a scripted ECO on the routed database;
+- the top's clock tree: port registers stand up to 156.2 ps from the mean at SS on the routed T19
+  (R6 allows 44 ps), and 363 of 16,171 clock pins exceed the 60 ps slew at TT (3,336 on T12);
+- electrical: 2,276 slew pins at SS on T19 (769.5 ps worst, logic nets of the spine) and one
+  capacitance pin (46.9 against 46.1 fF); `scan_en` no longer appears;
+- flat timing fails with the above (setup -499.7 ps, hold -138.0 ps, port skew 169.4 ps at SS, T19);
+- `make signoff` from a clean checkout has not been run end to end: its parts have (bank from a
+  clean checkout in runs S8 to S10; the top's stages, views, whole sign-off and own checks in T19),
+  but the top's detailed route alone takes 1 h 45 min on 12 threads and a whole top sign-off 72
+  minutes, so the full chain (about six hours) has not fitted one session;
+- RTL changes that the reports still point to, each to be made under the freeze rule above: the
   leaf gate enables that come from logic (rank pointer loop, histograms, drop counters; 257
   endpoints at T17's global route) and the read control's stage_table fanout (T18's classes).
 
-Passed on the routed T12 at sign-off (without drc): lock, design, size, structure, equiv,
-placement, macros, grid, power, parasitics, corners, lvs (traced, the kit has no LVS deck),
-exceptions, constrained and sdc; crossings passed in a run of its own with the corrected entries.
-The project's own checks on T12: scan shift through all 25 chains (43,525 flops), SLVT share 4.5%
-and idle power 12.8% pass. The top now has 26 chains; the scan shift through all of them passes on T18's tree database
-(43,747 flops, runs/top_global_route.rst).
+Passed on the routed T19 at its whole sign-off: lock, size, design, bench, structure, placement,
+equiv, coverage, grid, crossings, gatesim, macros, rtl, mutants, parasitics, corners, lvs (traced,
+the kit has no LVS deck), power, ir (1.29%), drc, exceptions, constrained, sdc, routing, levels and
+goals. The project's own checks on T19: scan shift through all 26 chains (43,747 flops), SLVT share
+3.2% and idle power 14.7% pass; flat timing fails; the IR split is in runs/top_route.rst.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
