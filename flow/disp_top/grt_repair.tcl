@@ -83,3 +83,12 @@ if { $::env(GRT_RESIZE_SLEW) > 0 } {
   report_worst_slack -max -digits 1
   report_tns -digits 1
 }
+
+# The clock tree balanced again on the global route's parasitics
+# (clock_rebalance.tcl; GRT_CLOCK_REBALANCE = 0 turns it off)
+if { ![info exists ::env(GRT_CLOCK_REBALANCE)] } {
+  set ::env(GRT_CLOCK_REBALANCE) 1
+}
+if { $::env(GRT_CLOCK_REBALANCE) } {
+  source $::env(DESIGN_DIR)/clock_rebalance.tcl
+}
