@@ -39,6 +39,13 @@ set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 # paths from core_rst_n failed by up to 517 ps on the global route (run T13)
 set_max_fanout $::env(DATA_FANOUT_LIMIT) [current_design]
 repair_design_helper
+# Repeaters on long nets (DATA_WIRE_LENGTH in um, unset or 0 for none). The
+# write buses to the far banks ran through placement-sized buffers spaced by
+# the slew limit alone: in run T19 a BUFx4f drove 45.7 fF of routed bus with
+# 285.7 ps of delay, and the next stage 30.5 fF with 193.8 ps.
+if { [info exists ::env(DATA_WIRE_LENGTH)] && $::env(DATA_WIRE_LENGTH) > 0 } {
+  repair_design -verbose -max_wire_length $::env(DATA_WIRE_LENGTH)
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -151,5 +151,8 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets]
+if { [info exists ::env(CLOCK_TREE_BUF_DISTANCE)] && $::env(CLOCK_TREE_BUF_DISTANCE) > 0 } {
+  lappend ::env(CTS_ARGS) -distance_between_buffers $::env(CLOCK_TREE_BUF_DISTANCE)
+}
 puts "clock_trunk: $stage repeaters, [llength $sinks] sinks on four taps,\
   [llength $tree_nets] nets for the tree builder"
