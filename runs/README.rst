@@ -290,6 +290,15 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T18-wl
+     - top
+     - T18's placement, repeaters every 100 um after the tree, global route as T18-cb
+     - -354.6 after the tree, -400.8 at global route
+     - -937,638.9 at global route
+     - -173.0 at global route
+     -
+     -
+     -
    * - T19
      - top
      - frozen RTL; T18's tree and T18-vs's global route through detailed route, GDS, views and a whole sign-off

@@ -350,3 +350,15 @@ tree builder (``CLOCK_TREE_BUF_DISTANCE`` = 60; unset in the flow). The register
 from 948 to 903 ps, but the worst setup at the global route was -415.0 ps (TNS -867 ns) against
 T18-cb's -377.4 ps, the lanes' input hold stayed at -119.3 ps and the worst hold was -165.5 ps.
 The lane entry's long gated-tree net was not split. The option stays unset.
+
+Trial T18-wl: repeaters on long nets after the tree. T18's placement taken through the tree stage
+and the global route (with the upsizing and the rebalance) again, with a second ``repair_design
+-max_wire_length 100`` after the tree's slew and fanout repair (``DATA_WIRE_LENGTH`` = 100; unset
+in the flow). The resizer warned ``RSZ-0065 max wire length less than 151u increases wire delays``
+and inserted 7,072 buffers in 6,667 nets. After the tree the worst setup stood at -354.6 ps (T18:
+-354.5 ps); at the global route -437.7 ps before the upsizing (T18: -444.6 ps), -434.7 ps after it,
+and -400.8 ps (TNS -938 ns) after the rebalance, against T18-cb's -377.4 ps (TNS -840 ns) without
+the repeaters. Repeaters at this spacing do not pay; the option stays unset. On this tree the
+rebalance again gained on the worst path (-434.7 to -400.8 ps) but lost total (TNS -901 to -938 ns),
+so balancing to the mean is not yet the last word for the write buses, whose launch and capture want
+the crossbar's leaves early.

@@ -146,7 +146,11 @@ levels and goals. N/A: frozen, rebuilt, faults (none listed) and antenna (no rul
 
 The run ended SIGNOFF FAIL: 25 passed; failed ir (the stale pending row) and record; open slack,
 clocks and electrical. The pending row was removed, the remaining rows take T19's figures, and the
-whole run was repeated with ``--record`` (below).
+whole run was repeated with ``--record`` on the same layout (71 minutes, the routing check 4,243 s
+of it): the same figures, ir PASS (1.289% / 1.287%), 15 figures written to ``runs/signoff.csv``,
+and the verdict::
+
+  SIGNOFF OPEN disp_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The worst setup path at SS (sign-off's report)::
 
@@ -177,7 +181,11 @@ Own checks on T19
   the clock tree (T12: 12.8%).
 * ``scripts/scan_shift.py`` with the bank's ECO database: 26 chains, 43,747 of 43,747 scan flops,
   no wrong or unknown bit (Icarus, 7,205 cycles, 22 minutes): PASS.
-* ``scripts/ir_split.py`` first ran while the sign-off was still writing and failed on the stale
-  pending row's item, which it cannot read; it is run again on the repeated sign-off (below).
+* ``scripts/ir_split.py`` first failed on the first run's IR item (the stale pending row's
+  message, which it cannot read as a drop). On the repeated run: VDD 1.683% (bank 0.395% of its 1%,
+  top 1.289% of its 2%), VSS 1.714% (0.427% and 1.287%), limit 3%: PASS.
 * The hand-off views (``make top-views``): GDS, LEF, netlist, SDC, and a Liberty view and SPEF for
   each corner, each Liberty view written in a session with one corner loaded.
+
+The commits after T19 change the tree and global-route stages (the rebalance of trial T18-cb on by
+default, two trial options unset), so a build from a later commit differs from T19 from the tree on.

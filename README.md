@@ -20,9 +20,11 @@ ECO database, rebuilt from the committed scripts, ends SIGNOFF PASS (run S6, fig
 `runs/signoff.csv`). It was rebuilt from a clean checkout on a new machine and passed again on the
 current RTL (runs S8 to S10, runs/bank_closure.rst). The top on the frozen RTL has been taken
 through detailed route, GDS and hand-off views and signed off whole, drc included (run T19,
-runs/top_route.rst): 25 checks pass, drc, routing, lvs and a static IR drop of 1.29% among them,
-and timing, clocks and electrical stay open (setup -491.6 ps at SS, hold -138.0 ps, port-register
-skew 156.2 ps). The open items are listed below and in `signoff/pending`.
+runs/top_route.rst): SIGNOFF OPEN, 26 checks pass, drc, routing, lvs and a static IR drop of 1.29%
+among them, and timing, clocks and electrical stay open on the pending list (setup -491.6 ps at SS, hold -138.0 ps, port-register
+skew 156.2 ps). T19 was built with the flow of commit 5f1aa9a; the tree and global-route stages have
+changed since (the tree is now balanced again on the global route's parasitics), so `make` rebuilds
+the top from its tree. The open items are listed below and in `signoff/pending`.
 
 ![Routed top, run T19](doc/images/disp_top_route_t19.png)
 
@@ -45,7 +47,8 @@ final database, the eight banks above and below the spine.
 | SLVT share | at most 28% | bank routed: 0.6% (145 of 24,854 cells); top routed: 3.2% (2,708 of 85,127 cells) | `scripts/slvt_share.tcl` on bank run F4, top run T19 |
 | idle standard-cell power | at most 15% of workload | routed top with the bank's ECO netlist: 14.7% (34.72 of 236.60 mW, clock tree included) | `scripts/idle_power.py` on run T19, runs/top_route.rst |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% VDD, 1.29% VSS at sign-off | bank run S2, top run T19 |
-| top sign-off, whole run | SIGNOFF PASS | not signed off: 25 checks pass (drc, routing, lvs, ir, power among them); slack, clocks and electrical open | top run T19 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 26 checks pass (drc, routing, lvs, ir, power among them); slack, clocks and electrical open | top run T19 (`--record`) |
+| IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on bank run S10 and top run T19 |
 | bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank run S6 (`--record`), again S10 on the current RTL |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of commit 343f7fd (bank runs S9 and S10 too) |
 | coverage of lines and branches | 90% | passed | `signoff run ... --only coverage` |
@@ -117,9 +120,9 @@ Open, each with its figure in `signoff/pending`:
   Setup repair after the tree and after global route does not converge in useful time (run T17-vr)
   and is left out of the flow. The global-route stage now balances the tree again on its own
   parasitics (trial T18-cb: -430.6 to -377.4 ps at global route), not yet routed; repeaters on long
-  nets after the tree are being tried (trial T18-wl). Further steps: shorter nets in the gated
+  nets after the tree did not pay (trial T18-wl, -400.8 ps). Further steps: shorter nets in the gated
   trees (the lanes' input hold is set by one 22-load net whose far leaf sees 135 ps of wire delay at
-  FF), a register stage on the write buses if the repeaters do not close them, and a bounded hold
+  FF), a register stage on the write buses (they keep 922 ps from register to bank pin), and a bounded hold
   fix as a scripted ECO on the routed database;
 - the top's clock tree: port registers stand up to 156.2 ps from the mean at SS on the routed T19
   (R6 allows 44 ps), and 363 of 16,171 clock pins exceed the 60 ps slew at TT (3,336 on T12);
@@ -138,7 +141,7 @@ Passed on the routed T19 at its whole sign-off: lock, size, design, bench, struc
 equiv, coverage, grid, crossings, gatesim, macros, rtl, mutants, parasitics, corners, lvs (traced,
 the kit has no LVS deck), power, ir (1.29%), drc, exceptions, constrained, sdc, routing, levels and
 goals. The project's own checks on T19: scan shift through all 26 chains (43,747 flops), SLVT share
-3.2% and idle power 14.7% pass; flat timing fails; the IR split is in runs/top_route.rst.
+3.2%, idle power 14.7% and the IR split (1.71% of 3%) pass; flat timing fails.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
