@@ -308,6 +308,15 @@ typical-only views and are estimates.
      -
      - 0 router violations; sign-off drc PASS
      - 14,470 um2 standard cells
+   * - T20
+     - top
+     - committed flow of commit 7bfcf3a (rebalance on) from T18's placement: tree and global route
+     - -377.4 at global route
+     - -840,049.4 at global route
+     - -152.6 at global route
+     -
+     -
+     -
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),

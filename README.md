@@ -24,7 +24,8 @@ runs/top_route.rst): SIGNOFF OPEN, 26 checks pass, drc, routing, lvs and a stati
 among them, and timing, clocks and electrical stay open on the pending list (setup -491.6 ps at SS, hold -138.0 ps, port-register
 skew 156.2 ps). T19 was built with the flow of commit 5f1aa9a; the tree and global-route stages have
 changed since (the tree is now balanced again on the global route's parasitics), so `make` rebuilds
-the top from its tree. The open items are listed below and in `signoff/pending`.
+the top from its tree; on the committed flow the top stands at -377.4 ps at global route (run T20,
+not yet detail-routed). The open items are listed below and in `signoff/pending`.
 
 ![Routed top, run T19](doc/images/disp_top_route_t19.png)
 
