@@ -364,8 +364,8 @@ so balancing to the mean is not yet the last word for the write buses, whose lau
 the crossbar's leaves early.
 
 Run T20: the committed flow after the merge of the rebalance (commit 7bfcf3a, ``make top-grt
-TOP_CORES=10``) rebuilt the top from its tree to the global route on T18's placement: tree 30
-minutes, global route 32 minutes. The figures equal T18-cb's to the last digit (setup -377.4 ps,
+TOP_CORES=10``) rebuilt the top from its tree to the global route on T18's placement: tree 12
+minutes, global route 31 minutes. The figures equal T18-cb's to the last digit (setup -377.4 ps,
 TNS -840,049.4 ps, worst hold -152.6 ps, registers 913.6 to 1,057.8 ps at SS), so the tree-stage
 refactoring (``bank_clock.tcl``) and the unset trial options change nothing. T20 has not been
 detail-routed.
