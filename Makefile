@@ -223,19 +223,41 @@ $(bank_stamps)/placed_views.done: $(bank_stamps)/placed_views.sum
 
 # ==============================================================================
 # Sign-off of every level and the project's own checks (hours; outside CI).
-# The bank signs off on its ECO database. Run with -k to see every result.
+# The bank signs off on its ECO database. `make -j3 signoff` runs the bank's
+# sign-off beside the top's flow. Each sign-off run writes its exit status to
+# build/signoff/status, so that the IR split, which reads both runs' reports,
+# still runs after an open run; `signoff` then fails if any status is not 0.
 
-.PHONY: signoff signoff-bank signoff-top signoff-scripts
+.PHONY: signoff signoff-bank signoff-top signoff-scripts signoff-ir-split
+.PHONY: signoff-bank-run signoff-top-run
 
 bank_eco_results := $(bank_work)/results/asap7/disp_bank/eco
+signoff_status := $(CURDIR)/build/signoff/status
 
-signoff: signoff-bank signoff-top signoff-scripts
+signoff: signoff-bank-run signoff-top-run signoff-scripts signoff-ir-split
+	@cat $(signoff_status)/disp_bank.txt $(signoff_status)/disp_top.txt
+	@! grep -qv '^0 ' $(signoff_status)/disp_bank.txt $(signoff_status)/disp_top.txt
 
-signoff-bank: bank-eco bank-views
-	signoff run signoff/disp_bank.toml
+signoff-bank-run: bank-eco bank-views
+	@mkdir -p $(signoff_status)
+	@rm -f $(signoff_status)/disp_bank.txt
+	status=0; signoff run signoff/disp_bank.toml || status=$$?; \
+	  echo "$$status signoff run signoff/disp_bank.toml" > $(signoff_status)/disp_bank.txt
 
-signoff-top: bank-views top-final top-views
-	signoff run signoff/disp_top.toml
+signoff-top-run: bank-views top-final top-views
+	@mkdir -p $(signoff_status)
+	@rm -f $(signoff_status)/disp_top.txt
+	status=0; signoff run signoff/disp_top.toml || status=$$?; \
+	  echo "$$status signoff run signoff/disp_top.toml" > $(signoff_status)/disp_top.txt
+
+signoff-bank: signoff-bank-run
+	@! grep -qv '^0 ' $(signoff_status)/disp_bank.txt
+
+signoff-top: signoff-top-run
+	@! grep -qv '^0 ' $(signoff_status)/disp_top.txt
+
+signoff-ir-split: signoff-bank-run signoff-top-run
+	$(MAKE) check-ir-split
 
 signoff-scripts: bank-eco top-final
 	scripts/fourstate_reset.sh
@@ -243,4 +265,4 @@ signoff-scripts: bank-eco top-final
 	scripts/slvt_share.tcl $(TOP_RESULTS)/6_final.odb
 	scripts/scan_shift.py $(bank_eco_results)/6_final.odb
 	scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --block disp_bank=$(bank_eco_results)/6_final.odb
-	$(MAKE) checks
+	$(MAKE) check-flat-timing check-idle-power

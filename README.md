@@ -69,7 +69,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bank through global placement with its floorplan checks, and `signoff run --early` on both levels |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -k signoff` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level and the project's own checks (hours) |
+| `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (about six hours) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB) |
 | `make top-ir-probe` | static IR estimate of the placed top with sign-off's resistances, for comparing grids (not a sign-off figure) |
