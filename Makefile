@@ -36,7 +36,7 @@ bank_config := flow/disp_bank/config.mk
 bank_synth_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 bank_dont_use := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-bank_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+bank_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(bank_config) \
   WORK_HOME=$(bank_work) \
   NUM_CORES=$(FLOW_CORES) \
@@ -205,7 +205,7 @@ ci-bank: bank-place
 # The top is synthesized against the placed bank's abstract, so CI needs no
 # routed bank.
 ci-top: bank-placed-views
-	$(MAKE) top-synth BANK_VIEWS_SOURCE=$(bank_work)/placed_views
+	$(MAKE) top-synth BANK_VIEWS_SOURCE=$(bank_work)/placed_views BANK_VIEWS_DONE=$(bank_stamps)/placed_views.done
 	signoff run signoff/disp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/disp_bank/placed_views --out build/ci/top_early
 
 .PHONY: bank-placed-views

@@ -19,13 +19,16 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # The bank's views as this run sees them, copied only at synthesis, so that
 # a new view never starts a synthesis in mid-flow
 BANK_VIEWS_SOURCE = $(TOP_ROOT)/build/disp_bank/views
+BANK_VIEWS_DONE = $(TOP_ROOT)/build/disp_bank/stamps/views.done
 BANK_VIEW_FILES = disp_bank.lef disp_bank_slow.lib disp_bank_fast.lib disp_bank_typical.lib
 TOP_BANK_VIEWS = $(TOP_WORK)/bank_views
 
 # The bank's layout, merged into the top's GDS
 BANK_GDS ?= $(TOP_ROOT)/build/disp_bank/results/asap7/disp_bank/eco/6_final.gds
 
-TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own steps run one at a time, also under make -j (-j1 leaves the
+# job server, whose slots would run the listed steps side by side).
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/disp_top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   BANK_VIEWS=$(TOP_BANK_VIEWS) \
@@ -71,7 +74,7 @@ top-views: $(TOP_STAMPS)/views.done
 top-image: $(TOP_STAMPS)/image.done
 
 # Synthesis, then the scan swap on the synthesized database
-$(TOP_STAMPS)/synth.sum: FORCE
+$(TOP_STAMPS)/synth.sum: $(BANK_VIEWS_DONE) FORCE
 	$(call content_stamp,$(top_synth_inputs),$(TOP_SYNTH_DONT_USE))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
