@@ -53,7 +53,7 @@ top_cts_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/place.sum cons
   $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl bank_clock.tcl clock_repair.tcl clock_report.tcl timing_report.tcl)
 top_grt_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/cts.sum \
   $(addprefix flow/disp_top/,global_route.tcl global_route_report.tcl clock_report.tcl congestion_map.tcl timing_report.tcl endpoint_classes.tcl grt_repair.tcl \
-    clock_rebalance.tcl bank_clock.tcl geometry.tcl)
+    clock_rebalance.tcl bank_clock.tcl geometry.tcl grt_setup_repair.tcl)
 top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
 top_final_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/route.sum $(BANK_GDS) \
   $(addprefix flow/disp_top/,final_report.tcl final_timing.tcl clock_report.tcl)
@@ -131,6 +131,10 @@ $(TOP_STAMPS)/grt.sum: $(TOP_STAMPS)/cts.done FORCE
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/grt_setup_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_setup_repair
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_before_repair.odb
+	cp $(TOP_RESULTS)/5_1_grt_repair.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_RESULTS)/5_1_grt_repair.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	touch $@
 
 # Detailed route and filler

@@ -15,8 +15,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Slew and load only. Setup repair is left out: it does not converge here
-# and no option bounds it. In run T10 it stalled at -262 ps for over 600
+# Slew and load only. Setup repair over the failing endpoints does not
+# converge here, and setup is repaired at the global route instead
+# (grt_setup_repair.tcl). In run T10 it stalled at -262 ps for over 600
 # passes on gate enables fed from lane*_valid; in run T12, with
 # -max_iterations 40, it ran past 70 iterations of eight seconds each while
 # the worst slack moved between -147 and -232 ps on the rank pointer loop and
@@ -45,6 +46,27 @@ repair_design_helper
 # 285.7 ps of delay, and the next stage 30.5 fF with 193.8 ps.
 if { [info exists ::env(DATA_WIRE_LENGTH)] && $::env(DATA_WIRE_LENGTH) > 0 } {
   repair_design -verbose -max_wire_length $::env(DATA_WIRE_LENGTH)
+}
+
+# Setup repair on the worst path, pass after pass (CLOCK_SETUP_PASSES, unset
+# or 0 for none), with clock reconvergence pessimism removal off while it
+# runs, as at the global route (grt_setup_repair.tcl). On T20's tree, 200
+# passes took 65 s and the worst slack after the tree from -354.5 to
+# -230.1 ps, but at the global route the run stood at -398.4 ps after the
+# upsizing and the rebalance (T20: -377.4 ps) and at -347.7 ps after the
+# global route's own repair (T20 with that repair alone: -283.0 ps; trial
+# T20-rp). Repair on placement estimates spends the easy moves on paths
+# whose routed delay differs, so the option stays unset.
+if { [info exists ::env(CLOCK_SETUP_PASSES)] && $::env(CLOCK_SETUP_PASSES) > 0 } {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  sta::set_crpr_enabled 0
+  repair_timing -setup -max_passes $::env(CLOCK_SETUP_PASSES) -repair_tns 0 \
+    -skip_gate_cloning -skip_last_gasp -verbose
+  sta::set_crpr_enabled 1
+  puts "clock_repair: setup repair, $::env(CLOCK_SETUP_PASSES) passes at most"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
 }
 
 set_placement_padding -global \

@@ -44,7 +44,8 @@ if { [info commands ::global_route_stock] eq "" } {
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# No repair after global route. Setup and hold repair are left out as after
+# No stock repair after global route. Setup is repaired on the worst path in
+# a session after the stage (grt_setup_repair.tcl); hold is left as after
 # the tree (see clock_repair.tcl). Slew and load repair on the global route's
 # parasitics took 12 minutes for 1,000 of 77,000 drivers in run T12, after
 # 33,000 had taken 8, and was stopped; slew and load were repaired after

@@ -1,21 +1,3 @@
-# Bounded setup repair on the global route's parasitics, off unless
-# GRT_REPAIR_PASSES is set. Unbounded repair after the tree did not converge
-# (runs T10 and T12), so this takes a fixed number of passes over the worst
-# tenth of the failing endpoints.
-if { [info exists ::env(GRT_REPAIR_PASSES)] && $::env(GRT_REPAIR_PASSES) > 0 } {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  global_route -start_incremental
-  repair_timing -setup -max_passes $::env(GRT_REPAIR_PASSES) -repair_tns $::env(TNS_END_PERCENT) \
-    -skip_gate_cloning -skip_last_gasp -verbose
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "grt_repair: after $::env(GRT_REPAIR_PASSES) passes"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-}
-
 # Driver upsizing on the global route's parasitics (GRT_RESIZE_SLEW in ps, 0
 # turns it off). Repair buffers sized on placement estimates drive the routed
 # buses: in run T18 a BUFx2 drove 30 fF of a write bus with 268 ps of delay.
@@ -92,3 +74,6 @@ if { ![info exists ::env(GRT_CLOCK_REBALANCE)] } {
 if { $::env(GRT_CLOCK_REBALANCE) } {
   source $::env(DESIGN_DIR)/clock_rebalance.tcl
 }
+
+# Setup repair on the global route's parasitics follows in a session of its
+# own (grt_setup_repair.tcl)
