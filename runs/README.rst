@@ -317,6 +317,33 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T20-rp
+     - top
+     - trial: 200 passes of setup repair after the tree, then T20's global-route stage and the repair in a session of its own
+     - -234.9 after the tree, -398.4 at global route, -347.7 after its repair
+     - -688,119.5 after the repair
+     - -149.6
+     -
+     -
+     -
+   * - T20-gr
+     - top
+     - trial: T20's global route, setup repair (200 passes, worst path, CRPR off) and incremental route in a session of its own
+     - -283.0
+     - -673,159.2
+     - -137.2
+     -
+     -
+     -
+   * - T20-g3
+     - top
+     - as T20-gr with three rounds of repair and route (the committed stage from commit 75e86f4)
+     - -237.5
+     - -576,910.1
+     - -137.2
+     -
+     -
+     -
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),

@@ -369,3 +369,87 @@ minutes, global route 31 minutes. The figures equal T18-cb's to the last digit (
 TNS -840,049.4 ps, worst hold -152.6 ps, registers 913.6 to 1,057.8 ps at SS), so the tree-stage
 refactoring (``bank_clock.tcl``) and the unset trial options change nothing. T20 has not been
 detail-routed.
+
+Setup repair with the reconvergence pessimism removal off (trials T20-rp, T20-gr, T20-g3)
+------------------------------------------------------------------------------------------
+
+Setup repair had been left out after the tree and at the global route because it ran at about eight
+seconds a move (runs T10, T12, trial T17-vr). Probe sessions on T20's databases (one thread each)
+timed the same repair with OpenSTA's clock reconvergence pessimism removal (CRPR) on and off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - repair
+     - CRPR while repairing
+     - time
+     - worst setup after, ps (CRPR on)
+     - TNS after, ns
+   * - T20 after the tree (-354.5 ps)
+     - 1 pass, worst path (``-repair_tns 0``)
+     - on
+     - 134 s
+     - -327.8
+     - -378.1
+   * - same
+     - same
+     - off
+     - 14 s
+     - -327.8
+     - -378.1
+   * - same
+     - 200 passes, worst path
+     - off
+     - 65 s
+     - -230.1
+     - -222.0
+   * - same
+     - 20 passes over the worst 5% of endpoints
+     - off
+     - 313 s
+     - -248.5
+     - -241.8
+   * - T20 global route (-377.4 ps), read afresh
+     - 200 passes, worst path
+     - off
+     - 44 s
+     - -283.0
+     - -677.5
+
+With the removal on, every move's timing update searched the common clock paths again; off, a path
+is judged worse by up to the derating of its common clock path (about 30 ps), so repair does a
+little more than needed and sign-off, which keeps the removal, sees the margin. Hold cannot be
+repaired so: with the removal off, 29,270 endpoints failed hold after the tree against 3,555 with
+it. Stock hold repair with the removal on took about 0.45 s an endpoint (1,190 in nine minutes,
+3,287 buffers, worst hold -196.2 to -130.4 ps after the setup repair above) and was stopped.
+
+Trial T20-rp: the 200-pass repair after the tree (``CLOCK_SETUP_PASSES`` = 200 in
+``clock_repair.tcl``), then the global-route stage. After the tree -234.9 ps (T20 -354.5 ps); at the
+global route -418.3 ps before the upsizing (T20 -444.6 ps) and -398.4 ps after the upsizing and the
+rebalance (T20 -377.4 ps). Repair inside the stage's session, after the rebalance's database edits,
+stopped at its first move with ``[ERROR EST-0104] inconsistent parasitics state``, within an
+incremental route and outside one. In a session of its own on the stage's database it ran: -347.7
+ps, TNS -688 ns. Repair on placement estimates spent the easy moves (about 900 threshold-voltage
+swaps) on paths whose routed delays differ; the option stays unset.
+
+Trial T20-gr: T20's global route with the repair in a session of its own
+(``grt_setup_repair.tcl``: 200 passes on the worst path with the removal off, then the moved cells
+legalized and their nets routed again incrementally): -283.0 ps, TNS -673 ns, hold -137.2 ps (the
+stage's own session had reported -152.6 ps of hold on the same database).
+
+Trial T20-g3: the same with three rounds, each on the parasitics of the previous round's route:
+
+.. code-block:: text
+
+   T20 global route, read afresh   worst slack max -377.4   tns max -829329.9   worst slack min -137.2
+   round 1                         worst slack max -283.0   tns max -673159.2   worst slack min -137.2
+   round 2                         worst slack max -242.9   tns max -605135.0   worst slack min -137.2
+   round 3                         worst slack max -237.5   tns max -576910.1   worst slack min -137.2
+
+Each round took about three minutes. The failing endpoints after round 3 (slow corner, count, worst
+ps): write-bus pins of the banks 2,907 at -222.0, rank unit 528 at -228.8, ``rd_data`` 493 at
+-237.5, segment table 951 at -160.7, registers 560 at -192.7, crossbar 360 at -227.7, lanes 236 at
+-223.8; the worst path of each class now lies within 20 ps of the others. The repair session with
+three rounds is the global-route stage's last step from commit 75e86f4 (``GRT_REPAIR_PASSES`` = 200,
+``GRT_REPAIR_ROUNDS`` = 3). It has not been detail-routed.
