@@ -53,7 +53,7 @@ top_cts_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/place.sum cons
   $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl bank_clock.tcl clock_repair.tcl clock_report.tcl timing_report.tcl)
 top_grt_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/cts.sum \
   $(addprefix flow/disp_top/,global_route.tcl global_route_report.tcl clock_report.tcl congestion_map.tcl timing_report.tcl endpoint_classes.tcl grt_repair.tcl \
-    clock_rebalance.tcl bank_clock.tcl geometry.tcl grt_setup_repair.tcl)
+    clock_rebalance.tcl bank_clock.tcl geometry.tcl grt_setup_repair.tcl hold_insert.tcl)
 top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
 top_final_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/route.sum $(BANK_GDS) \
   $(addprefix flow/disp_top/,final_report.tcl final_timing.tcl clock_report.tcl)

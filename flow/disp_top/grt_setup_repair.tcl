@@ -1,4 +1,4 @@
-# Setup repair on the global route's parasitics, in a session of its own
+# Setup and hold repair on the global route's parasitics, in a session of its own
 # after the global-route stage. In the stage's own session, after the clock
 # rebalance had edited the database, repair_timing stopped at its first move
 # with EST-0104 (inconsistent parasitics state), inside and outside an
@@ -57,6 +57,19 @@ for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) && $::env(GRT_REPAIR_P
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+}
+
+# Hold, by delay buffers ahead of each failing endpoint's pin (hold_insert.tcl,
+# GRT_HOLD_ROUNDS rounds, 0 for none). On T20-g3 three rounds inserted 13,110
+# buffers in 165 s and took the worst hold from -137.2 to -45.7 ps; 459
+# endpoints had no setup slack to give, and setup stayed at -237.5 ps (TNS
+# -577 to -589 ns).
+if { ![info exists ::env(GRT_HOLD_ROUNDS)] } {
+  set ::env(GRT_HOLD_ROUNDS) 3
+}
+if { $::env(GRT_HOLD_ROUNDS) > 0 } {
+  source $::env(DESIGN_DIR)/hold_insert.tcl
+  puts "grt_setup_repair: [hold_insert $::env(GRT_HOLD_ROUNDS)] hold buffers"
 }
 check_placement -verbose
 report_worst_slack -max -digits 1
