@@ -344,6 +344,15 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T20-gh
+     - top
+     - trial: the committed global-route repair session on T20 (three setup rounds, then three rounds of hold buffers ahead of the failing pins)
+     - -237.5
+     - -588,600.2
+     - -45.7
+     -
+     -
+     -
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),

@@ -453,3 +453,33 @@ ps): write-bus pins of the banks 2,907 at -222.0, rank unit 528 at -228.8, ``rd_
 -223.8; the worst path of each class now lies within 20 ps of the others. The repair session with
 three rounds is the global-route stage's last step from commit 75e86f4 (``GRT_REPAIR_PASSES`` = 200,
 ``GRT_REPAIR_ROUNDS`` = 3). It has not been detail-routed.
+
+Hold repair at the global route (trial T20-gh)
+----------------------------------------------
+
+Stock hold repair on T20-g3's global route (``repair_timing -hold -hold_margin 10``, the removal on)
+found 3,603 endpoints and ran at about 0.45 s an endpoint: after 3,680 endpoints (6,592 buffers,
+50 minutes) the worst hold stood at -73.6 ps and TNS at -18.1 ns, and it was stopped. It had spent
+its first 20 minutes at -84.5 and -93.5 ps on two scan inputs of the read control's response
+registers: the flow's constraints leave ``scan_en`` free and time the scan path at the functional
+period, so repair would not slow it, while sign-off times scan paths only in shift mode (10 ns).
+
+``hold_insert.tcl`` puts a chain of delay buffers (BUFx2, 25 ps a stage at SS and 11 ps at FF)
+ahead of each failing endpoint's own pin, so no other path through the driver's net is slowed: a
+scan input takes the chain its worst corner asks for, any other cell pin as many stages as its
+setup slack at SS allows, and top-level ports are left alone. A probe on T20-g3 first put chains
+ahead of the 904 failing scan inputs alone: 2,237 buffers in 112 s, no scan input left under the
+margin, setup unchanged. The whole step, three rounds with an incremental route after each:
+
+.. code-block:: text
+
+   round 1: 3,250 pins to delay (904 scan inputs, 163 limited by setup), 353 without setup slack, 12,796 buffers
+   round 2:   243 pins to delay (41 scan inputs, 8 limited by setup),    452 without setup slack, 13,105 buffers
+   round 3:     5 pins to delay,                                          459 without setup slack, 13,110 buffers
+   worst hold -137.2 -> -45.7 ps; setup -237.5 ps unchanged; TNS -576.9 -> -588.6 ns; 165 s
+
+Left failing hold at FF: 167 read-control endpoints (-45.7 ps), 73 crossbar (-25.6 ps), and 19
+others under -13 ps; they have no setup slack to give, so they wait for the clock skew between
+their launch and capture to shrink. Trial T20-gh ran the committed session (setup rounds, then
+hold) on T20's global route and gave the same figures; it is the global-route stage from the merge
+of this record's commit. It has not been detail-routed; the hold buffers add 13,110 cells.
