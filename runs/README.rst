@@ -353,8 +353,35 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T20-g6
+     - top
+     - trial: as T20-g3 with six rounds, no hold repair
+     - -286.6 (-337.9 after round 4)
+     - -559,447.6
+     -
+     -
+     -
+     -
+   * - S11
+     - bank
+     - ``make -j3 -k signoff`` from a clean checkout of commit 2e1f086: bank rebuilt to its ECO database, views and whole sign-off (SIGNOFF PASS)
+     - +3.3 at sign-off
+     -
+     - +7.8 at sign-off
+     -
+     - sign-off drc PASS
+     - 3,457.9 um2
+   * - T21
+     - top
+     - the same make run: top rebuilt from synthesis to GDS, views, whole sign-off (SIGNOFF FAIL: record; open: slack, clocks, electrical) and own checks
+     - -467.1 at sign-off (SS), -452.1 flat
+     - -967,400 at sign-off (SS)
+     - -148.2 at SS, -120.3 at FF
+     -
+     - 0 router violations; sign-off drc PASS
+     - 14,456 um2 standard cells
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
-``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12 and T19 routed), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
+``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
 ``protocol_models.rst`` and ``bench_mutants.rst``.

@@ -20,11 +20,11 @@ disp_top,core_area_um2,197200
 disp_top,die_area_um2,197200
 disp_top,excepted_endpoints,414
 disp_top,exceptions,17
-disp_top,hold_slack_ns,-0.138027
+disp_top,hold_slack_ns,-0.14815
 disp_top,max_delays_ns,21.888
 disp_top,period_ns,0.888
 disp_top,power_mw,419.488
-disp_top,setup_slack_ns,-0.491643
+disp_top,setup_slack_ns,-0.467073
 disp_top,synth_cells,53424
 disp_top,timed_endpoints,91156
 disp_top,wire_length_um,3.46095e+06

@@ -447,7 +447,9 @@ Trial T20-g3: the same with three rounds, each on the parasitics of the previous
    round 2                         worst slack max -242.9   tns max -605135.0   worst slack min -137.2
    round 3                         worst slack max -237.5   tns max -576910.1   worst slack min -137.2
 
-Each round took about three minutes. The failing endpoints after round 3 (slow corner, count, worst
+Each round took about three minutes. Rounds are not monotonic: a probe with six rounds (trial T20-g6,
+without hold repair) read -337.9, -287.1 and -286.6 ps after rounds 4 to 6 (TNS -581, -567 and
+-559 ns), so the stage keeps three. The failing endpoints after round 3 (slow corner, count, worst
 ps): write-bus pins of the banks 2,907 at -222.0, rank unit 528 at -228.8, ``rd_data`` 493 at
 -237.5, segment table 951 at -160.7, registers 560 at -192.7, crossbar 360 at -227.7, lanes 236 at
 -223.8; the worst path of each class now lies within 20 ps of the others. The repair session with

@@ -189,3 +189,98 @@ Own checks on T19
 
 The commits after T19 change the tree and global-route stages (the rebalance of trial T18-cb on by
 default, two trial options unset), so a build from a later commit differs from T19 from the tree on.
+
+Runs S11 and T21: ``make -j3 -k signoff`` from a clean checkout
+----------------------------------------------------------------
+
+A clone of commit 2e1f086 into an empty folder, with an empty build folder, ran ``make -j3 -k signoff
+FLOW_CORES=14 TOP_CORES=12`` once, from 13:02 to 18:03 on 2026-12-25 (5 h 1 min). The first two attempts
+stopped within a minute on two faults of the Makefile that only a parallel make from nothing shows,
+and were mended before the run (commits dd09e54 and 2e1f086): the flow's own steps ran side by side
+under make's job server (``1_1_yosys_canonicalize.rtlil not found``), so they now run with ``-j1``;
+and the top's synthesis hashed the bank's views before they existed, so it now waits for them. The
+IR split, which reads both sign-off runs, now runs after both, and each run's exit status is kept in
+``build/signoff/status`` so that an open run does not stop the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished
+     - minutes
+   * - bank synthesis to routed ECO database and views
+     - 13:50
+     - 48
+   * - bank sign-off, whole (beside the top's flow): SIGNOFF PASS, 27 checks
+     - 13:58
+     - 8
+   * - top synthesis, floorplan and placement
+     - 14:13
+     - 23
+   * - top tree
+     - 14:23
+     - 10
+   * - top global route
+     - 14:49
+     - 26
+   * - top detailed route (12 threads, peak 37.4 GB, 0 violations after the 7th iteration)
+     - 16:46
+     - 117
+   * - top final report, GDS merge
+     - 17:00
+     - 14
+   * - top views (three corners, a session each) and picture
+     - 17:04
+     - 4
+   * - top sign-off, whole, and the own checks beside it, then the IR split
+     - 18:03
+     - 59
+
+The bank's figures equal run S10's (setup +3.3 ps, hold +7.8 ps at sign-off). The top's tree and
+global route equal run T20's to the last digit (-377.4 ps, TNS -840,049.4 ps at global route), so
+the flow repeats exactly with the thread counts pinned. Detailed route: 3,460.5 mm of wire and
+1,575,763 vias (T19: 3,460.9 mm, 1,581,140).
+
+Top sign-off on T21 (``signoff run signoff/disp_top.toml``, inside ``make signoff``, 58 minutes):
+SIGNOFF FAIL, 25 passed. Passed: size, placement, bench, design, equiv, structure, coverage, grid,
+crossings, gatesim, rtl, macros, mutants, power, parasitics, corners, lvs, ir (1.289% VDD, 1.287%
+VSS), drc, constrained, exceptions, sdc, routing (3,491 s, the long pole), levels and goals. Failed:
+record, on the setup figure alone (-0.46707 ns against T19's recorded -0.49164 ns, outside 2% of the
+period); the figures were renewed afterwards on the same layout with ``--only slack --record``.
+N/A: lock
+(the clone lies outside the project's workspace, so the command found no lock to compare), frozen,
+antenna, rebuilt. Open:
+
+* slack: setup -467.1 ps at SS func (7,819 of 43,277 endpoints, TNS -967.4 ns;
+  ``u_crossbar.g_bus[1].bus_data[142]`` to ``u_bank7/wr_bus[466]``), -211.2 ps at TT, -55.9 ps at FF;
+  output setup -434.5 ps at SS (``rd_data[300]``, 723 of 2,289); hold -148.2 ps at SS (1,558
+  endpoints, ``lane1_data[61]`` to a lane entry), -126.5 ps at TT, -120.3 ps at FF (2,608 endpoints,
+  the read control's first flag); the same hold in shift. Against T19: setup 24.5 ps better, output
+  27.1 ps better, hold 10 ps worse at SS, as trial T18-cb showed for the rebalance.
+* clocks: port-register skew 127.7 ps at SS (291 of 3,597 port registers over 44.4 ps;
+  ``u_read_control.response_data[881]``), 114.4 ps at TT, 105.2 ps at FF (T19: 156.2, 135.6 and
+  122.1 ps, 819 over); 376 of 16,171 clock pins over 60 ps of slew at TT (121.7 ps worst; T19: 363).
+* electrical: 2,250 pins over 320 ps of slew at SS (761.2 ps worst), 1,174 at TT, 1,017 at FF; one
+  capacitance pin (46.4 fF against 46.1 fF at SS).
+
+Own checks in the same make run:
+
+* ``scripts/fourstate_reset.sh``: no control or data output unknown after reset: PASS.
+* ``scripts/slvt_share.tcl``: bank 0.4% (90 of 25,279 cells), top 3.2% (2,708 of 84,933): PASS.
+* ``scripts/scan_shift.py``: bank 2 chains, 3,448 flops; top 26 chains, 43,747 flops with the bank's
+  ECO database; no wrong or unknown bit (the top's Icarus run took 17.5 minutes): PASS.
+* ``scripts/flat_timing.tcl``: setup -452.1 ps at SS func (8,834 endpoints), -125.2 ps at FF func;
+  hold -165.3 ps at SS func (1,862 endpoints), -126.8 ps at FF func (3,058), -76.5 / -33.9 ps in
+  shift (14 and 3 endpoints); setup in shift passes; port-register skew 144.9 ps at SS and 115.8 ps
+  at FF against 44.4 ps: FAIL (T19: -499.7, -138.0 and 169.4 ps).
+* ``scripts/idle_power.py``: idle 34.41 mW against the workload's 236.29 mW, 14.6%, limit 15%: PASS.
+* ``scripts/ir_split.py`` after both sign-off runs: VDD 1.683% (bank 0.395%, top 1.289%), VSS 1.714%
+  (0.427% and 1.287%), limit 3%: PASS.
+
+``make`` ended with status 2 (``Target 'signoff' not remade because of errors``), from the flat
+timing check's FAIL and the top's open sign-off, and ``build/signoff/status`` held 0 for the bank
+and 1 for the top. Every step ran: nothing was skipped by ``-k``. The layout picture of T21 is
+``doc/images/disp_top_route_t21.png`` (``make top-image`` in the same clone after the final stage).
+
+.. image:: ../doc/images/disp_top_route_t21.png
+   :alt: routed top, run T21
