@@ -80,8 +80,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `scripts/scan_shift.py ODB` | scan shift simulation through every chain of a placed database |
 | `scripts/slvt_share.tcl ODB` | SLVT share of a placed or routed database |
 
-`make ci` passed from a clean clone with an empty HOME at commit 10ce84a (every check passed, the
-lock check being N/A outside the project's own workspace, 14 minutes); later commits change records
+`make ci` passed from a clean clone with an empty HOME at commit 8649bce (every check passed, the
+lock check being N/A outside the project's own workspace, 13 minutes); later commits change records
 and the README only. Each flow stage keeps a hash of its inputs and runs again only when their content changes. `build/` is
 where every result goes. It is never committed.
 
