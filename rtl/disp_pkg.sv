@@ -8,6 +8,7 @@ package disp_pkg;
   localparam int EXPERT_BITS = 5;
   localparam int TOKEN_BITS = 7;
   localparam int GATE_BITS = 16;
+  localparam int LANE_ENTRIES = 4;
 
   // Banks and memories
   localparam int BANKS = 8;
@@ -27,6 +28,10 @@ package disp_pkg;
   localparam int BUS_KRANK = 17;
   localparam int BUS_GATE_LSB = 18;
   localparam int BUS_DATA_LSB = 34;
+
+  // Scan chains: two a bank, then the top's own (14 on clk, the last on reg_clk)
+  localparam int TOP_SCAN_CHAINS = 15;
+  localparam int SCAN_PORTS = 2 * BANKS + TOP_SCAN_CHAINS;
 
   // SEC-DED codes
   localparam int DATA_WORDS = 4;

@@ -11,9 +11,9 @@ module disp_top
   input  logic                         scan_en,
   input  logic                         test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [25:0]                  scan_in,
+  input  logic [SCAN_PORTS-1:0]        scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [25:0]                  scan_out,
+  output logic [SCAN_PORTS-1:0]        scan_out,
 
   input  logic                         lane0_valid,
   output logic                         lane0_ready,
@@ -647,7 +647,7 @@ module disp_top
 
   // Scan outputs held low outside shift; the top's own chains are stitched later
   assign scan_out[15:0] = bank_scan_out & {16{scan_en}};
-  assign scan_out[25:16] = '0;
+  assign scan_out[SCAN_PORTS-1:16] = '0;
 
   // Register port
   disp_reg_bridge u_reg_bridge (

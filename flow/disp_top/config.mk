@@ -85,13 +85,16 @@ export GPL_TIMING_DRIVEN = 1
 # diverged (GPL-0305) after its routability passes at 10% utilization
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Chains stitched after global placement: nine on clk, one on reg_clk
+# Chains stitched after global placement: fourteen on clk, one on reg_clk
 export SCAN_CHAINS = \
   clk:scan_in[16]:scan_out[16] clk:scan_in[17]:scan_out[17] \
   clk:scan_in[18]:scan_out[18] clk:scan_in[19]:scan_out[19] \
   clk:scan_in[20]:scan_out[20] clk:scan_in[21]:scan_out[21] \
   clk:scan_in[22]:scan_out[22] clk:scan_in[23]:scan_out[23] \
-  reg_clk:scan_in[24]:scan_out[24] clk:scan_in[25]:scan_out[25]
+  clk:scan_in[24]:scan_out[24] clk:scan_in[25]:scan_out[25] \
+  clk:scan_in[26]:scan_out[26] clk:scan_in[27]:scan_out[27] \
+  clk:scan_in[28]:scan_out[28] clk:scan_in[29]:scan_out[29] \
+  reg_clk:scan_in[30]:scan_out[30]
 
 # Hooks after each placement step
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
