@@ -13,11 +13,11 @@ FLOW_CORES ?= 8
 FORCE:
 
 # A stage runs again when the content of its inputs changes, not their dates.
-# The stamp holds a hash of the input files and the stage's settings, and is
-# rewritten only when that hash changes.
+# The stamp lists the stage's settings and each input's digest, and is
+# rewritten only when that list changes.
 define content_stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.next
+@scripts/content_hash.sh '$(2)' $(1) > $@.next
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
