@@ -45,9 +45,10 @@ top_synth_inputs := $(top_config) $(top_rtl) constraints/disp_top.sdc \
   flow/disp_top/scan_swap.tcl flow/scripts/scan_swap.tcl \
   $(addprefix $(BANK_VIEWS_SOURCE)/,$(BANK_VIEW_FILES))
 top_floorplan_inputs := $(top_config) $(TOP_STAMPS)/synth.sum \
-  $(addprefix flow/disp_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl supply_check.tcl)
+  $(addprefix flow/disp_top/,geometry.tcl floorplan.tcl pins.tcl macros.tcl pdn.tcl supply_check.tcl \
+    stage_regions.tcl stages.tcl)
 top_place_inputs := $(top_config) $(TOP_STAMPS)/floorplan.sum flow/scripts/scan_stitch.tcl \
-  flow/scripts/check_top_floorplan.tcl \
+  flow/scripts/check_top_floorplan.tcl flow/disp_top/stage_regions.tcl \
   $(addprefix flow/disp_top/,place.tcl detail_place.tcl repair_place.tcl timing_report.tcl constraint_check.tcl)
 top_cts_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/place.sum constraints/disp_top.sdc \
   $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl bank_clock.tcl clock_repair.tcl clock_report.tcl timing_report.tcl)

@@ -56,7 +56,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/disp_bank_typical.
 
 # Floorplan
 export BANK_CHANNEL = 10
-export SPINE_HEIGHT = 150
+# The spine's height follows its busiest section, near x = 175 um, where
+# about 3,430 wires cross on half the tracks of M4 and M6 (18.2 a micron);
+# the specification derives it
+export SPINE_HEIGHT = 190
 export SPINE_END_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -71,7 +74,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_check.tcl
+# Spine register stages fixed in their regions, then the supply check
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/stages.tcl
 
 # Placement
 # The placer packed the rank, histogram and segment units at the 0.35 target

@@ -1,3 +1,11 @@
+# Stage registers held by the floorplan, now free to be legalized and sized
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+       && [regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Scan chains by location, now that the flops have places
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 

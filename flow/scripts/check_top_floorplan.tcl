@@ -2,7 +2,7 @@
 # Run as: TOP_ODB=placed.odb openroad -exit check_top_floorplan.tcl
 
 set channel_limit 10.0
-set spine_floor 125.0
+set spine_floor 188.0
 set pin_edge_reach 1.0
 set east_layers { M4 M6 }
 set signal_top_level 7
@@ -196,6 +196,33 @@ foreach net { VDD VSS } {
     if { ![dict exists $supply_levels $net $level] } {
       miss "$net has no straps on M$level"
     }
+  }
+}
+
+# Spine register stages inside their regions, by their centres, within the
+# reach of legalization
+source [file join [file dirname [info script]] .. disp_top stage_regions.tcl]
+set stage_reach 3.0
+foreach group [stage_groups] {
+  lassign $group name flops box
+  lassign $box x0 y0 x1 y1
+  if { [llength $flops] == 0 } {
+    miss "stage $name has no flops"
+    continue
+  }
+  set away 0
+  foreach inst $flops {
+    set flop_box [$inst getBBox]
+    set x [um [expr { ([$flop_box xMin] + [$flop_box xMax]) / 2 }]]
+    set y [um [expr { ([$flop_box yMin] + [$flop_box yMax]) / 2 }]]
+    if { $x < $x0 - $stage_reach || $x > $x1 + $stage_reach
+         || $y < $y0 - $stage_reach || $y > $y1 + $stage_reach } {
+      incr away
+    }
+  }
+  if { $away > 0 } {
+    miss [format "stage %s has %d of %d flops outside %.1f,%.1f to %.1f,%.1f um" \
+      $name $away [llength $flops] $x0 $y0 $x1 $y1]
   }
 }
 
