@@ -23,8 +23,12 @@ for file in tb/fourstate_tb.sv rtl/models/fakeram7_64x256.sv rtl/models/fakeregf
 done
 top_file=$(grep -l '^module disp_top\b' $files | head -n 1)
 [ -n "$top_file" ] || fail "no module disp_top in $design"
-scan_high=$(sed -n 's/^ *output *logic *\[\([0-9]*\):0\] *scan_out\b.*/\1/p' "$top_file")
-[ -n "$scan_high" ] || fail "cannot read the width of scan_out in $top_file"
+# Scan ports: two chains a bank and the top's own, from the package
+grep -q 'scan_out' "$top_file" || fail "no scan_out in $top_file"
+banks=$(sed -n 's/^ *localparam int BANKS = \([0-9]*\);.*/\1/p' rtl/disp_pkg.sv)
+top_chains=$(sed -n 's/^ *localparam int TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/disp_pkg.sv)
+[ -n "$banks" ] && [ -n "$top_chains" ] || fail "cannot read BANKS and TOP_SCAN_CHAINS from rtl/disp_pkg.sv"
+scan_high=$((2 * banks + top_chains - 1))
 
 mkdir -p "$work"
 rm -f "$work/fourstate.vvp" "$work"/*.log
