@@ -1,8 +1,9 @@
 // Read port at the east end of the spine. An accepted request is captured in E0,
-// which sends row reads and releases to every bank, while a matching four-stage
-// pipeline carries each op's kind beside the banks' E1 to E4. The E5 collection
-// register takes the bank rows, the segment table or zeros and drives rd_* itself,
-// so every op answers six cycles after it was accepted.
+// which sends row reads and releases to every bank, while a matching five-stage
+// pipeline carries each op's kind beside the banks' E1 to E4 and the read relays'
+// E5. The E6 collection register takes the relayed rows, the segment table or
+// zeros and drives rd_* itself, so every op answers seven cycles after it was
+// accepted.
 module disp_read_control
   import disp_pkg::*;
 (
@@ -38,7 +39,7 @@ module disp_read_control
   output logic                                 ecc_uncorrected
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
   localparam int TABLE_BITS = 32 * EXPERTS;
   localparam int TABLE_BANKS = TABLE_BITS / DATA_BITS;
   localparam int GROUP_BITS = 32;
@@ -90,7 +91,7 @@ module disp_read_control
     bank_request_row <= request_row;
   end
 
-  // Op kind from E0 on, in a matching pipeline beside the banks' E1 to E4
+  // Op kind from E0 on, in a matching pipeline beside the banks and the relays
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -159,7 +160,7 @@ module disp_read_control
   assign row_corrected = |bank_corrected;
   assign row_uncorrected = |bank_uncorrected;
 
-  // E5 collection register
+  // E6 collection register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;

@@ -159,6 +159,10 @@ module disp_top
   logic [BANKS-1:0][MAP_BITS-1:0]      rs_map;
   logic [BANKS-1:0]                    rs_corrected;
   logic [BANKS-1:0]                    rs_uncorrected;
+  logic [BANKS-1:0][DATA_BITS-1:0]     relay_data;
+  logic [BANKS-1:0][MAP_BITS-1:0]      relay_map;
+  logic [BANKS-1:0]                    relay_corrected;
+  logic [BANKS-1:0]                    relay_uncorrected;
   logic [BANKS-1:0]                    bank_overflow;
   logic [BANKS-1:0][1:0]               bank_scan_out;
   logic                                ecc_corrected;
@@ -428,10 +432,10 @@ module disp_top
     .bank_request_release (rq_release),
     .bank_request_half    (rq_half),
     .bank_request_row     (rq_row),
-    .bank_data            (rs_data),
-    .bank_map             (rs_map),
-    .bank_corrected       (rs_corrected),
-    .bank_uncorrected     (rs_uncorrected),
+    .bank_data            (relay_data),
+    .bank_map             (relay_map),
+    .bank_corrected       (relay_corrected),
+    .bank_uncorrected     (relay_uncorrected),
     .table_parity         (table_parity),
     .table_word           (table_word),
     .response_valid       (rd_valid),
@@ -644,6 +648,24 @@ module disp_top
     .rs_uncorrected (rs_uncorrected[7]),
     .overflow       (bank_overflow[7])
   );
+
+  // Read relays, one on each bank's return
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_relay
+    disp_read_relay u_read_relay (
+      .clk               (clk),
+      .rst_n             (core_rst_n[RST_READ_CONTROL]),
+      .scan_en           (scan_en),
+      .request_valid     (rq_valid),
+      .bank_data         (rs_data[bank]),
+      .bank_map          (rs_map[bank]),
+      .bank_corrected    (rs_corrected[bank]),
+      .bank_uncorrected  (rs_uncorrected[bank]),
+      .relay_data        (relay_data[bank]),
+      .relay_map         (relay_map[bank]),
+      .relay_corrected   (relay_corrected[bank]),
+      .relay_uncorrected (relay_uncorrected[bank])
+    );
+  end
 
   // Scan outputs held low outside shift; the top's own chains are stitched later
   assign scan_out[15:0] = bank_scan_out & {16{scan_en}};
