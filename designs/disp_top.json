@@ -16,6 +16,7 @@
   "rtl/disp_reset_sync.sv",
   "rtl/disp_reset_pipeline.sv",
   "rtl/disp_saturating_counter.sv",
+  "rtl/disp_lane_port.sv",
   "rtl/disp_lane.sv",
   "rtl/disp_lane_phase.sv",
   "rtl/disp_route_store.sv",

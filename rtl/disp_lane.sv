@@ -1,28 +1,23 @@
-// Two-entry input buffer of one token lane. A strip beat is written into the free
-// entry together with its routing fields, whose experts are decoded to one-hot
-// selects on the way in, and the older entry is the head shown to the rank unit.
-// The head's valid, last flag and selects are also kept in a register of their own,
-// loaded with the next cycle's head, so that the rank unit's loop starts from flops.
-// Ready is registered from the entries that will be free in the next cycle, so it
-// never waits on the rank decision within a cycle.
+// Lane buffer at the centre of the spine, beside the rank unit. Each word from the
+// lane's port register is written into the next entry one edge after its beat, its
+// experts decoded to one-hot selects on the way in, and the oldest entry is the head
+// shown to the rank unit. The head's valid, last flag and selects are also kept in a
+// register of their own, loaded with the next cycle's head, so that the rank unit's
+// loop starts from flops, and every word taken returns a registered credit to the port.
 module disp_lane
   import disp_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   early_rst_n,
   input  logic                   scan_en,
-  output logic                   ready,
-  input  logic                   push,
+  input  logic                   write,
   input  logic                   last,
   input  logic [TOKEN_BITS-1:0]  token,
   input  logic [DATA_BITS-1:0]   data,
-  input  logic [EXPERT_BITS-1:0] route_expert0,
-  input  logic [EXPERT_BITS-1:0] route_expert1,
-  input  logic [GATE_BITS-1:0]   route_gate0,
-  input  logic [GATE_BITS-1:0]   route_gate1,
-  input  logic                   next_routing,
-  input  logic                   next_strip,
+  input  logic [EXPERT_BITS-1:0] expert0,
+  input  logic [EXPERT_BITS-1:0] expert1,
+  input  logic [GATE_BITS-1:0]   gate0,
+  input  logic [GATE_BITS-1:0]   gate1,
   input  logic                   pop,
   output logic                   head_valid,
   output logic                   head_last,
@@ -32,38 +27,41 @@ module disp_lane
   output logic [GATE_BITS-1:0]   head_gate0,
   output logic [GATE_BITS-1:0]   head_gate1,
   output logic [DATA_BITS-1:0]   head_data,
-  output logic                   empty
+  output logic                   credit
 );
 
-  logic [1:0]                  valid;
-  logic                        write_pointer;
-  logic                        read_pointer;
-  logic [1:0]                  valid_next;
-  logic                        read_pointer_next;
-  logic                        room_next;
-  logic [1:0]                  written;
-  logic [EXPERTS-1:0]          select0;
-  logic [EXPERTS-1:0]          select1;
-  logic [1:0]                  entry_last;
-  logic [1:0][EXPERTS-1:0]     entry_select0;
-  logic [1:0][EXPERTS-1:0]     entry_select1;
-  logic [1:0][TOKEN_BITS-1:0]  entry_token;
-  logic [1:0][GATE_BITS-1:0]   entry_gate0;
-  logic [1:0][GATE_BITS-1:0]   entry_gate1;
-  logic [1:0][DATA_BITS-1:0]   entry_data;
-  logic [1:0]                  next_last;
-  logic [1:0][EXPERTS-1:0]     next_select0;
-  logic [1:0][EXPERTS-1:0]     next_select1;
-  logic                        head_load;
-  logic                        head_gated_clk;
+  // The pointers wrap, so LANE_ENTRIES is a power of two
+  localparam int POINTER_BITS = $clog2(LANE_ENTRIES);
+
+  logic [LANE_ENTRIES-1:0]                  valid;
+  logic [POINTER_BITS-1:0]                  write_pointer;
+  logic [POINTER_BITS-1:0]                  read_pointer;
+  logic [POINTER_BITS-1:0]                  following;
+  logic [LANE_ENTRIES-1:0]                  written;
+  logic [LANE_ENTRIES-1:0]                  valid_next;
+  logic [LANE_ENTRIES-1:0]                  held;
+  logic [EXPERTS-1:0]                       select0;
+  logic [EXPERTS-1:0]                       select1;
+  logic [LANE_ENTRIES-1:0]                  entry_last;
+  logic [LANE_ENTRIES-1:0][EXPERTS-1:0]     entry_select0;
+  logic [LANE_ENTRIES-1:0][EXPERTS-1:0]     entry_select1;
+  logic [LANE_ENTRIES-1:0][TOKEN_BITS-1:0]  entry_token;
+  logic [LANE_ENTRIES-1:0][GATE_BITS-1:0]   entry_gate0;
+  logic [LANE_ENTRIES-1:0][GATE_BITS-1:0]   entry_gate1;
+  logic [LANE_ENTRIES-1:0][DATA_BITS-1:0]   entry_data;
+  logic [LANE_ENTRIES-1:0]                  next_last;
+  logic [LANE_ENTRIES-1:0][EXPERTS-1:0]     next_select0;
+  logic [LANE_ENTRIES-1:0][EXPERTS-1:0]     next_select1;
+  logic                                     head_load;
+  logic                                     head_gated_clk;
 
   // Expert selects, the second dropped when it repeats the first
-  assign select0 = EXPERTS'(1) << route_expert0;
-  assign select1 = (route_expert1 == route_expert0) ? '0 : EXPERTS'(1) << route_expert1;
+  assign select0 = EXPERTS'(1) << expert0;
+  assign select1 = (expert1 == expert0) ? '0 : EXPERTS'(1) << expert1;
 
-  // Entries, each written only by a push into it
-  for (genvar place = 0; place < 2; place++) begin : g_entry
-    logic                   load;
+  // Entries. The port's valid flop and the write pointer alone enable an entry's
+  // clock, so the enable comes from flops and the entry loads only for a word.
+  for (genvar place = 0; place < LANE_ENTRIES; place++) begin : g_entry
     logic                   gated_clk;
     logic                   stored_last;
     logic [EXPERTS-1:0]     stored_select0;
@@ -73,18 +71,11 @@ module disp_lane
     logic [GATE_BITS-1:0]   stored_gate1;
     logic [DATA_BITS-1:0]   stored_data;
 
-    // The entry's clock runs in every cycle in which a push into it may come:
-    // while it is free, write_pointer names it and ready is set. A push needs
-    // ready, and goes only into the free entry that write_pointer names. The
-    // enable thus comes from flops, not from the lane port, since the gate's
-    // clock leads its registers' by its tree's depth. A cycle without a push
-    // loads fields that nothing reads, as the entry's valid flag stays clear.
-    assign written[place] = push & (write_pointer == 1'(place));
-    assign load = ready & ~valid[place] & (write_pointer == 1'(place));
+    assign written[place] = write & (write_pointer == POINTER_BITS'(place));
 
     disp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (written[place]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -94,8 +85,8 @@ module disp_lane
       stored_select0 <= select0;
       stored_select1 <= select1;
       stored_token <= token;
-      stored_gate0 <= route_gate0;
-      stored_gate1 <= route_gate1;
+      stored_gate0 <= gate0;
+      stored_gate1 <= gate1;
       stored_data <= data;
     end
 
@@ -108,35 +99,34 @@ module disp_lane
     assign entry_data[place] = stored_data;
   end
 
-  // Occupancy after this edge
+  // Occupancy after this edge. The port's credits keep a write off an entry in use.
   always_comb begin
-    for (int place = 0; place < 2; place++) begin
-      valid_next[place] = (valid[place] & ~(pop & (read_pointer == 1'(place)))) | written[place];
+    for (int place = 0; place < LANE_ENTRIES; place++) begin
+      valid_next[place] = (valid[place] & ~(pop & (read_pointer == POINTER_BITS'(place)))) | written[place];
     end
   end
 
-  assign room_next = ~&valid_next;
-
-  // A routing beat does not enter the buffer, so it needs no room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      ready <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      credit <= 1'b0;
     end else begin
       valid <= valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer_next;
-      ready <= early_rst_n & (next_routing | (next_strip & room_next));
+      write_pointer <= write_pointer + POINTER_BITS'(write);
+      read_pointer <= read_pointer + POINTER_BITS'(pop);
+      credit <= pop;
     end
   end
 
-  // Head of the next cycle for the rank unit. The pop comes late in the cycle, so it
-  // only selects between the two entries as they stand after this edge.
-  assign read_pointer_next = read_pointer ^ pop;
+  // Head of the next cycle for the rank unit, a word written at this edge included.
+  // The pop comes late in the cycle, so it only selects between the present head's
+  // entry and the one after it.
+  assign following = read_pointer + POINTER_BITS'(1);
 
-  for (genvar place = 0; place < 2; place++) begin : g_next
+  for (genvar place = 0; place < LANE_ENTRIES; place++) begin : g_next
+    assign held[place] = valid[place] | written[place];
     assign next_last[place] = written[place] ? last : entry_last[place];
     assign next_select0[place] = written[place] ? select0 : entry_select0[place];
     assign next_select1[place] = written[place] ? select1 : entry_select1[place];
@@ -146,13 +136,12 @@ module disp_lane
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= valid_next[read_pointer_next];
+      head_valid <= pop ? held[following] : held[read_pointer];
     end
   end
 
-  // The head fields can change only while an entry is held or may be written.
-  // Ready stands for the push, as for the entries.
-  assign head_load = ready | head_valid;
+  // The head fields can change only while a word is written or the head is held
+  assign head_load = write | head_valid;
 
   disp_clock_gate u_head_gate (
     .clk         (clk),
@@ -162,9 +151,9 @@ module disp_lane
   );
 
   always_ff @(posedge head_gated_clk) begin
-    head_last <= next_last[read_pointer_next];
-    head_select0 <= next_select0[read_pointer_next];
-    head_select1 <= next_select1[read_pointer_next];
+    head_last <= pop ? next_last[following] : next_last[read_pointer];
+    head_select0 <= pop ? next_select0[following] : next_select0[read_pointer];
+    head_select1 <= pop ? next_select1[following] : next_select1[read_pointer];
   end
 
   // Payload head for the crossbar
@@ -172,6 +161,5 @@ module disp_lane
   assign head_gate0 = entry_gate0[read_pointer];
   assign head_gate1 = entry_gate1[read_pointer];
   assign head_data = entry_data[read_pointer];
-  assign empty = ~|valid;
 
 endmodule

@@ -97,6 +97,15 @@ module disp_top
   logic [1:0][EXPERT_BITS-1:0]         route_expert1;
   logic [1:0][GATE_BITS-1:0]           route_gate0;
   logic [1:0][GATE_BITS-1:0]           route_gate1;
+  logic [1:0]                          port_valid;
+  logic [1:0]                          port_last;
+  logic [1:0][TOKEN_BITS-1:0]          port_token;
+  logic [1:0][DATA_BITS-1:0]           port_data;
+  logic [1:0][EXPERT_BITS-1:0]         port_expert0;
+  logic [1:0][EXPERT_BITS-1:0]         port_expert1;
+  logic [1:0][GATE_BITS-1:0]           port_gate0;
+  logic [1:0][GATE_BITS-1:0]           port_gate1;
+  logic [1:0]                          lane_credit;
   logic [1:0]                          lane_pop;
   logic [1:0]                          head_valid;
   logic [1:0]                          head_last;
@@ -236,7 +245,7 @@ module disp_top
     .protocol_events (protocol_events)
   );
 
-  // Per lane: routing store, input buffer, histogram
+  // Per lane: route store, port register, lane buffer, histogram
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     disp_route_store u_route_store (
       .clk          (clk),
@@ -254,9 +263,9 @@ module disp_top
       .head_gate1   (route_gate1[lane])
     );
 
-    disp_lane u_lane (
+    disp_lane_port u_lane_port (
       .clk           (clk),
-      .rst_n         (core_rst_n[RST_LANE + lane]),
+      .rst_n         (core_rst_n[RST_ROUTE_STORE + lane]),
       .early_rst_n   (early_rst_n),
       .scan_en       (scan_en),
       .ready         (lane_ready[lane]),
@@ -270,16 +279,42 @@ module disp_top
       .route_gate1   (route_gate1[lane]),
       .next_routing  (next_routing[lane]),
       .next_strip    (next_strip[lane]),
-      .pop           (lane_pop[lane]),
-      .head_valid    (head_valid[lane]),
-      .head_last     (head_last[lane]),
-      .head_select0  (head_select0[lane]),
-      .head_select1  (head_select1[lane]),
-      .head_token    (head_token[lane]),
-      .head_gate0    (head_gate0[lane]),
-      .head_gate1    (head_gate1[lane]),
-      .head_data     (head_data[lane]),
+      .credit        (lane_credit[lane]),
+      .word_valid    (port_valid[lane]),
+      .word_last     (port_last[lane]),
+      .word_token    (port_token[lane]),
+      .word_data     (port_data[lane]),
+      .word_expert0  (port_expert0[lane]),
+      .word_expert1  (port_expert1[lane]),
+      .word_gate0    (port_gate0[lane]),
+      .word_gate1    (port_gate1[lane]),
       .empty         (lane_empty[lane])
+    );
+
+    // The lane buffer stands at the centre, so it takes its reset from the
+    // lane's own register there and the port shares the route store's
+    disp_lane u_lane (
+      .clk          (clk),
+      .rst_n        (core_rst_n[RST_LANE + lane]),
+      .scan_en      (scan_en),
+      .write        (port_valid[lane]),
+      .last         (port_last[lane]),
+      .token        (port_token[lane]),
+      .data         (port_data[lane]),
+      .expert0      (port_expert0[lane]),
+      .expert1      (port_expert1[lane]),
+      .gate0        (port_gate0[lane]),
+      .gate1        (port_gate1[lane]),
+      .pop          (lane_pop[lane]),
+      .head_valid   (head_valid[lane]),
+      .head_last    (head_last[lane]),
+      .head_select0 (head_select0[lane]),
+      .head_select1 (head_select1[lane]),
+      .head_token   (head_token[lane]),
+      .head_gate0   (head_gate0[lane]),
+      .head_gate1   (head_gate1[lane]),
+      .head_data    (head_data[lane]),
+      .credit       (lane_credit[lane])
     );
 
     disp_histogram u_histogram (

@@ -21,6 +21,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   disp_saturating_counter.sv \
   disp_lane_phase.sv \
   disp_route_store.sv \
+  disp_lane_port.sv \
   disp_lane.sv \
   disp_histogram.sv \
   disp_segment_scan.sv \
