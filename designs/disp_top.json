@@ -26,6 +26,7 @@
   "rtl/disp_rank.sv",
   "rtl/disp_half_control.sv",
   "rtl/disp_crossbar.sv",
+  "rtl/disp_write_relay.sv",
   "rtl/disp_read_control.sv",
   "rtl/disp_reg_bridge.sv",
   "rtl/disp_registers.sv",

@@ -1,4 +1,5 @@
-// Write-bus register at the west end of the spine. Buses 0 and 1 carry the first
+// Write-bus register at the centre of the spine, beside the rank unit and the lane
+// buffers, driving the west and east write relays. Buses 0 and 1 carry the first
 // token of the cycle (expert0, then expert1) and buses 2 and 3 the second, taking
 // token id, gate and data straight from the lane heads. A bus payload loads while
 // a lane head is valid, and the late write valid goes only to its own flop.

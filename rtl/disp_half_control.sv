@@ -2,12 +2,12 @@
 // reader drains them in the same order: a half goes FREE to FILL with its strip's
 // first token, FILL to LAND with the last, LAND to READ on the edge of its last
 // memory write, and READ to FREE when the reader releases it.
-// The landing edge comes from the rank unit's occupancy copies, which run two
-// edges ahead of the bank queues: the copy's maximum M in the cycle after the
-// strip end says that the last data write reaches memory M edges after that cycle.
-// The bank writes the map word and valid flag one edge after the data, so the
-// timer counts one edge more. The maximum arrives as a thermometer, and the timer
-// keeps that form and counts down by shifting.
+// The landing edge comes from the rank unit's occupancy copies, which run three
+// edges ahead of the bank queues: if the strip's last token is taken at edge t and
+// the largest copy in cycle t + 1 is M, the last data write reaches memory at edge
+// t + 3 + M. The bank writes the map word and valid flag one edge after the data,
+// so the timer counts one edge more. The maximum arrives as a thermometer, and the
+// timer keeps that form and counts down by shifting.
 module disp_half_control
   import disp_pkg::*;
 (
@@ -42,7 +42,7 @@ module disp_half_control
   logic [1:0]      table_index;
   logic [1:0]      first;
   logic [1:0]      land_load;
-  logic [1:0][7:0] land_timer;
+  logic [1:0][8:0] land_timer;
   logic [1:0]      landing;
   logic [1:0]      free_next;
   logic [1:0]      read_held;
@@ -105,7 +105,7 @@ module disp_half_control
     end
   end
 
-  // Landing timers, loaded in the cycle after the strip end with M + 1 edges
+  // Landing timers, loaded in the cycle after the strip end with M + 2 edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_load <= '0;
@@ -116,7 +116,7 @@ module disp_half_control
           land_load[half] <= 1'b1;
         end else if (land_load[half]) begin
           land_load[half] <= 1'b0;
-          land_timer[half] <= {occupancy_level, 1'b1};
+          land_timer[half] <= {occupancy_level, 2'b11};
         end else begin
           land_timer[half] <= land_timer[half] >> 1;
         end

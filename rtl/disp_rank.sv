@@ -1,7 +1,7 @@
 // Rank unit. Each cycle it takes up to two strip tokens from the lane heads in
 // ranking order, ranks every assignment with its expert's write pointer (bank =
 // rank mod 8, row = R(e) + rank/8) and accepts a token only if every bank it
-// writes has room in its write queue, judged on occupancy copies that run two
+// writes has room in its write queue, judged on occupancy copies that run three
 // edges ahead of the banks. The decision and the pointer update form a one-cycle
 // loop, so the loop holds each pointer only as a one-hot bank ring and two room
 // flags, and the row and the count of assignments left follow a cycle later.
@@ -279,7 +279,7 @@ module disp_rank
     end
   end
 
-  // Occupancy copies, two edges ahead of the bank queues
+  // Occupancy copies, three edges ahead of the bank queues
   assign occupancy_select_a = first_lane ? occupancy_a[1] : occupancy_a[0];
   assign occupancy_select_both = first_lane ? occupancy_both[1] : occupancy_both[0];
   assign occupancy_next = accept_b ? occupancy_select_both : (accept_a ? occupancy_select_a : drained);

@@ -156,8 +156,12 @@ module disp_top
   logic                                read_first;
   logic                                read_table;
   logic [1:0][1:0]                     half_state;
-  logic [BUSES*BUS_BITS-1:0]           wr_bus;
-  logic                                wr_half;
+  logic [BUSES*BUS_BITS-1:0]           crossbar_bus;
+  logic                                crossbar_half;
+  logic [BUSES*BUS_BITS-1:0]           west_bus;
+  logic                                west_half;
+  logic [BUSES*BUS_BITS-1:0]           east_bus;
+  logic                                east_half;
 
   // Read path and banks
   logic                                rq_valid;
@@ -439,8 +443,29 @@ module disp_top
     .write_bank  (write_bank),
     .write_row   (write_row),
     .fill_half   (fill_half),
-    .wr_bus      (wr_bus),
-    .wr_half     (wr_half)
+    .wr_bus      (crossbar_bus),
+    .wr_half     (crossbar_half)
+  );
+
+  // Write relays, west for banks 0 to 3 and east for banks 4 to 7
+  disp_write_relay u_write_relay_west (
+    .clk           (clk),
+    .rst_n         (core_rst_n[RST_CROSSBAR]),
+    .scan_en       (scan_en),
+    .crossbar_bus  (crossbar_bus),
+    .crossbar_half (crossbar_half),
+    .wr_bus        (west_bus),
+    .wr_half       (west_half)
+  );
+
+  disp_write_relay u_write_relay_east (
+    .clk           (clk),
+    .rst_n         (core_rst_n[RST_CROSSBAR]),
+    .scan_en       (scan_en),
+    .crossbar_bus  (crossbar_bus),
+    .crossbar_half (crossbar_half),
+    .wr_bus        (east_bus),
+    .wr_half       (east_half)
   );
 
   // Read port
@@ -487,8 +512,8 @@ module disp_top
     .scan_in        (scan_in[1:0]),
     .scan_out       (bank_scan_out[0]),
     .bank_id        (3'd0),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -512,8 +537,8 @@ module disp_top
     .scan_in        (scan_in[3:2]),
     .scan_out       (bank_scan_out[1]),
     .bank_id        (3'd1),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -537,8 +562,8 @@ module disp_top
     .scan_in        (scan_in[5:4]),
     .scan_out       (bank_scan_out[2]),
     .bank_id        (3'd2),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -562,8 +587,8 @@ module disp_top
     .scan_in        (scan_in[7:6]),
     .scan_out       (bank_scan_out[3]),
     .bank_id        (3'd3),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -587,8 +612,8 @@ module disp_top
     .scan_in        (scan_in[9:8]),
     .scan_out       (bank_scan_out[4]),
     .bank_id        (3'd4),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -612,8 +637,8 @@ module disp_top
     .scan_in        (scan_in[11:10]),
     .scan_out       (bank_scan_out[5]),
     .bank_id        (3'd5),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -637,8 +662,8 @@ module disp_top
     .scan_in        (scan_in[13:12]),
     .scan_out       (bank_scan_out[6]),
     .bank_id        (3'd6),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -662,8 +687,8 @@ module disp_top
     .scan_in        (scan_in[15:14]),
     .scan_out       (bank_scan_out[7]),
     .bank_id        (3'd7),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),

@@ -29,6 +29,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   disp_rank.sv \
   disp_half_control.sv \
   disp_crossbar.sv \
+  disp_write_relay.sv \
   disp_read_control.sv \
   disp_reg_bridge.sv \
   disp_registers.sv \
