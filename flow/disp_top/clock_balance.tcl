@@ -154,6 +154,67 @@ set ::gate_roots_moved [dict create]
 set ::leaf_gates [dict create]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_GATE)]
+
+# Copies of the gates that clock_trunk.tcl bypassed. Their registers hang
+# on the register tree's leaves; on each leaf net, the registers of one gate
+# get a copy of it between the leaf and them, with the gate's enable and test
+# enable, placed at their centre. The gates themselves then go.
+set copy_groups [dict create]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst clock_gate]
+  if { $property eq "NULL" } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { [$clock_pin getNet] eq "NULL" } {
+    error "clock_balance: [$inst getName] of gate [$property getValue] has no clock"
+  }
+  dict lappend copy_groups [list [[$clock_pin getNet] getName] [$property getValue]] $clock_pin
+}
+set copies 0
+set templates [dict create]
+dict for {key pins} $copy_groups {
+  lassign $key leaf_name gate_name
+  set gate [$block findInst $gate_name]
+  if { $gate eq "NULL" } {
+    error "clock_balance: no gate $gate_name for the registers on $leaf_name"
+  }
+  dict set templates $gate_name 1
+  incr copies
+  set copy [odb::dbInst_create $block $leaf_master clk_leaf_copy_$copies]
+  set gated_leaf [odb::dbNet_create $block clk_leaf_copied_$copies]
+  $gated_leaf setSigType CLOCK
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    $pin disconnect
+    $pin connect $gated_leaf
+  }
+  $copy setLocation [expr { round($sum_x / [llength $pins]) }] [expr { round($sum_y / [llength $pins]) }]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm CLK] connect [$block findNet $leaf_name]
+  foreach pin { ENA SE } {
+    set net [[$gate findITerm $pin] getNet]
+    if { $net eq "NULL" } {
+      error "clock_balance: gate $gate_name has no $pin"
+    }
+    [$copy findITerm $pin] connect $net
+  }
+  [$copy findITerm GCLK] connect $gated_leaf
+  dict set ::leaf_gates clk_leaf_copy_$copies 1
+}
+dict for {gate_name flag} $templates {
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  odb::dbInst_destroy $gate
+  if { $gated ne "NULL" && [llength [$gated getITerms]] == 0 && [llength [$gated getBTerms]] == 0 } {
+    odb::dbNet_destroy $gated
+  }
+}
+puts "clock_balance: [dict size $templates] bypassed gates copied to $copies leaf groups"
 # The tree builder clones a gate with many registers (clone_N_NAME), and in
 # run T16 it left some clones' clock pins unconnected: such a clone takes the
 # clock of the gate it was cloned from

@@ -90,13 +90,60 @@ for { set column 0 } { $column < 4 } { incr column } {
 # builder's nets: it would give them a macro tree and match the registers to
 # their view's insertion delay with a chain of its own delay buffers.
 set column_step [expr { [lindex $columns 1] - [lindex $columns 0] }]
-set column_sinks [dict create]
-foreach iterm $sinks {
-  set inst [$iterm getInst]
+proc sink_column { inst micron columns column_step } {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }]
   set column [expr { int(floor(($x - [lindex $columns 0]) / $column_step + 0.5)) }]
-  set column [expr { max(0, min(3, $column)) }]
+  return [expr { max(0, min(3, $column)) }]
+}
+
+# Gated registers join the column's register tree. A gate at the root of a
+# tree of its own made that tree as deep again as the register tree, and the
+# balance then delayed every other group to the latest gated one with BUFx2
+# chains (about 450 ps at SS in run T21), which OCV charged on every path
+# between groups. Each register keeps its gate's name as a property, and
+# clock_balance.tcl puts a copy of the gate at each leaf of the built tree.
+# A gate whose loads are not all registers keeps its own tree.
+set bypassed 0
+set gated_sinks {}
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    lappend gated_sinks $iterm
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set plain 1
+  if { $gated ne "NULL" } {
+    foreach load [$gated getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV|HB|ICG)} [[[$load getInst] getMaster] getName]] } {
+        set plain 0
+      }
+      lappend loads $load
+    }
+  }
+  if { !$plain || [llength $loads] == 0 } {
+    lappend gated_sinks $iterm
+    continue
+  }
+  foreach load $loads {
+    odb::dbStringProperty_create [$load getInst] clock_gate [$gate getName]
+    $load disconnect
+    lappend gated_sinks $load
+  }
+  incr bypassed
+}
+set sinks $gated_sinks
+puts "clock_trunk: $bypassed clock gates bypassed, their registers join the register trees"
+
+set column_sinks [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set column [sink_column $inst $micron $columns $column_step]
   if { [[$inst getMaster] isBlock] } {
     set kind banks
   } elseif { [string match ICG* [[$inst getMaster] getName]] } {
@@ -129,12 +176,12 @@ for { set column 0 } { $column < 4 } { incr column } {
   }
 }
 
-# Every gated net below them and the register port's clock get a tree too.
-# A gated net left off this list would get no tree.
+# Every gated net below them that still has loads, and the register port's
+# clock, get a tree too. A gated net left off this list would get no tree.
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
-    if { $gated ne "NULL" } {
+    if { $gated ne "NULL" && [llength [$gated getITerms]] > 1 } {
       lappend tree_nets [$gated getName]
     }
   }
