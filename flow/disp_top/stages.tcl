@@ -3,16 +3,17 @@
 # once global placement is done.
 source $::env(DESIGN_DIR)/stage_regions.tcl
 
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set site_width [expr { round(0.054 * $micron) }]
+# Hooks are sourced inside a procedure, so the procedures below share these
+# through the global namespace
+set ::stage_block [ord::get_db_block]
+set ::stage_micron [$::stage_block getDbUnitsPerMicron]
+set ::stage_site_width [expr { round(0.054 * $::stage_micron) }]
 
 # Rows inside a box, south to north, each with the cells already on it
 proc stage_rows { box } {
-  global block micron
-  lassign [lmap value $box { expr { round($value * $micron) } }] x0 y0 x1 y1
+  lassign [lmap value $box { expr { round($value * $::stage_micron) } }] x0 y0 x1 y1
   set rows {}
-  foreach row [$block getRows] {
+  foreach row [$::stage_block getRows] {
     set row_box [$row getBBox]
     if { [$row_box yMin] >= $y0 && [$row_box yMax] <= $y1
          && [$row_box xMax] > $x0 && [$row_box xMin] < $x1 } {
@@ -24,9 +25,8 @@ proc stage_rows { box } {
 }
 
 proc stage_occupied { x0 y0 x1 y1 } {
-  global block
   set taken {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::stage_block getInsts] {
     if { ![$inst isPlaced] || [[$inst getMaster] isBlock] } {
       continue
     }
@@ -52,7 +52,6 @@ proc stage_free { taken x y width height } {
 # (order y), at a pitch that spreads the flops over the whole box with 15%
 # to spare for the tap cells in the way
 proc stage_place { name flops box order keys } {
-  global block micron site_width
   if { [llength $flops] == 0 } {
     error "stages: group $name has no flops"
   }
@@ -65,7 +64,7 @@ proc stage_place { name flops box order keys } {
     set width [expr { max($width, [[$inst getMaster] getWidth]) }]
   }
   set height [[[lindex $flops 0] getMaster] getHeight]
-  lassign [lmap value $box { expr { round($value * $micron) } }] x0 y0 x1 y1
+  lassign [lmap value $box { expr { round($value * $::stage_micron) } }] x0 y0 x1 y1
   set taken [stage_occupied $x0 $y0 $x1 $y1]
 
   set columns [expr { max(1, ($x1 - $x0) / $width) }]
@@ -108,7 +107,7 @@ proc stage_place { name flops box order keys } {
       lassign [lindex $slots $next] x row
       incr next
       lassign $row y dbrow row_x0 row_x1 orient
-      set x [expr { $row_x0 + (($x - $row_x0) / $site_width) * $site_width }]
+      set x [expr { $row_x0 + (($x - $row_x0) / $::stage_site_width) * $::stage_site_width }]
       set inst_width [[$inst getMaster] getWidth]
       if { $x < $row_x0 || $x + $inst_width > $row_x1 } {
         continue
