@@ -202,10 +202,13 @@ ci-function:
 ci-bank: bank-place
 	signoff run signoff/disp_bank.toml --early $(bank_results)/3_place.odb --out build/ci/bank_early
 
-# The top is synthesized against the placed bank's abstract, so CI needs no
-# routed bank.
+# The top is synthesized and floorplanned against the placed bank's abstract,
+# so CI needs no routed bank; its floorplan check holds the banks, ports,
+# spine and the register stages' regions.
 ci-top: bank-placed-views
-	$(MAKE) top-synth BANK_VIEWS_SOURCE=$(bank_work)/placed_views BANK_VIEWS_DONE=$(bank_stamps)/placed_views.done
+	$(MAKE) top-floorplan BANK_VIEWS_SOURCE=$(bank_work)/placed_views BANK_VIEWS_DONE=$(bank_stamps)/placed_views.done
+	TOP_CHECK_STAGE=floorplan TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	  openroad -no_init -exit flow/scripts/check_top_floorplan.tcl
 	signoff run signoff/disp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/disp_bank/placed_views --out build/ci/top_early
 
 .PHONY: bank-placed-views

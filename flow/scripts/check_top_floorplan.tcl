@@ -102,10 +102,16 @@ if { $spine < $spine_floor } {
 }
 
 # Top cells in the spine only, by their centres, since global placement
-# leaves cells overlapping the spine's edges until legalization
+# leaves cells overlapping the spine's edges until legalization. On the
+# floorplan (TOP_CHECK_STAGE=floorplan, as in CI) only the fixed cells have
+# their places; the flow parks the rest, tie cells among them, at the origin.
+set floorplan_stage [expr { [info exists ::env(TOP_CHECK_STAGE)] && $::env(TOP_CHECK_STAGE) eq "floorplan" }]
 set outside 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  if { $floorplan_stage && [$inst getPlacementStatus] ni { FIRM LOCKED } } {
     continue
   }
   set box [$inst getBBox]
