@@ -159,17 +159,17 @@ the port registers. The minimum delay (for hold) is 0 on every port.
      - 30% of the period, both 0 in func and 1 in shift
    * - ``scan_in``
      - in
-     - 26
+     - 31
      - ``clk``, ``reg_clk``
      - 30% of the period, chain numbering below
    * - ``scan_out``
      - out
-     - 26
+     - 31
      - ``clk``, ``reg_clk``
-     - 30% of the period, 0 while ``scan_en`` is 0
+     - 30% of the period, see Scan for its value while ``scan_en`` is 0
 
 All outputs are known (0 or 1) once both resets have acted, including ``rd_data`` and ``rd_map``
-while ``rd_valid`` is 0.
+while ``rd_valid`` is 0. The top's own scan outputs are the exception (see Scan).
 
 Token lanes
 -----------
@@ -178,6 +178,12 @@ A beat moves on lane L in a cycle where ``laneL_valid`` and ``laneL_ready`` are 
 may raise or drop valid at any time, and ``laneL_ready`` does not depend on ``laneL_valid`` in the
 same cycle. The design can hold ready low for any number of cycles, at strip starts and between blocks
 in particular.
+
+``laneL_ready`` comes from a register. During a strip it stays high while the lane has room, which
+is four strip beats taken at the port and not yet ranked. Ready can therefore stay high for a few
+cycles after the design has stopped ranking, for a strip that waits for a free half for example, and
+falls once the room is used up. The sender sees no change in the protocol: every beat taken with
+valid and ready high is kept, in order, and a lane that is never stalled takes one beat a cycle.
 
 Blocks and phases
 ~~~~~~~~~~~~~~~~~
@@ -273,7 +279,7 @@ where ``rd_req_valid`` and ``rd_req_ready`` are both high. The reader can send o
 Responses
 ~~~~~~~~~
 
-A request accepted in cycle t is answered in cycle t + 6, for every op and every bank. ``rd_valid`` is
+A request accepted in cycle t is answered in cycle t + 7, for every op and every bank. ``rd_valid`` is
 1 in that cycle and 0 in cycles that answer no request.
 
 .. list-table::
@@ -518,8 +524,8 @@ Scan
 Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. ``test_mode`` takes
 both resets straight from their pins. Each chain shifts on the rising edge of its clock, and every
 chain holds at most 2,000 flops. The chain lengths are set by the scan insertion and are listed in the
-integration notes. The top's own logic holds about 16,100 ``clk`` flops, so it has nine ``clk``
-chains of at most 2,000 flops (design review, row N1).
+integration notes. The top's own logic holds about 22,000 ``clk`` flops, so it has fourteen ``clk``
+chains of at most 2,000 flops (design review, row R12).
 
 .. list-table::
    :header-rows: 1
@@ -531,15 +537,16 @@ chains of at most 2,000 flops (design review, row N1).
    * - [15:0]
      - ``clk``
      - bank b chain c at bit 2b + c
-   * - [23:16]
+   * - [29:16]
      - ``clk``
      - the top's own chains
-   * - [24]
+   * - [30]
      - ``reg_clk``
-     - the register port's chain
-   * - [25]
-     - ``clk``
-     - the top's ninth chain
+     - the top's ``reg_clk`` chain (register port)
+
+While ``scan_en`` is 0, ``scan_out[15:0]`` are 0. ``scan_out[30:16]`` show the last flop of their
+chain, so they can change in func. The RTL, in which these chains are not yet stitched, ties them
+to 0.
 
 Figures
 -------
@@ -561,7 +568,7 @@ The testbench measures two figures at the ports, from the workload run.
        top-2 routing with at least 4 blocks of 8 strips.
    * - read_latency
      - 7
-     - Cycles from a request's acceptance to its response, 6 by design.
+     - Cycles from a request's acceptance to its response, 7 by design, for every bank.
 
 Where requests meet
 -------------------
@@ -746,6 +753,11 @@ A write-bus word holds these fields:
 Bus i carries the i-th write of its cycle in ranking order: the first token's ``expert0`` and
 ``expert1`` assignments on buses 0 and 1, and the second token's on buses 2 and 3. An unused or dropped
 write has valid 0. The bank takes the valid words whose bank field equals ``bank_id``, in bus order.
+
+Banks 0 to 3 take ``wr_bus`` and ``wr_half`` from the west write relay and banks 4 to 7 from the east
+one. A write that the rank unit takes at edge t is in the crossbar register at t, in the relay at
+t + 1 and in the bank input register at edge t + 2. Each bank's ``rs_*`` outputs go to a read relay of
+its own, which takes them one edge after the bank output register.
 
 A read or release captured by the top's request register (E0) at edge c reaches the bank input
 register at edge c + 1. A read's row is in the bank output register at edge c + 4, and a release has
