@@ -276,6 +276,12 @@ next in strip order holds its complete strip (state READ), and is 0 during reset
 in READ at once, the second waiting for the first one's release. A request is accepted in a cycle
 where ``rd_req_valid`` and ``rd_req_ready`` are both high. The reader can send one request a cycle.
 
+A half lands once every write of its strip has reached memory, and ``rd_req_ready`` can rise for it in
+the cycle after. The specification's landing rule gives that cycle exactly. If the rank unit takes the
+strip's last token at edge t, and M is the largest occupancy that it counts for a bank's write queue in
+the next cycle, ``rd_req_ready`` can rise in cycle t + 5 + M. That is never earlier than 7 cycles after
+the cycle in which lane 1 hands over the strip's last beat.
+
 Responses
 ~~~~~~~~~
 
