@@ -530,7 +530,7 @@ Scan
 Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns. ``test_mode`` takes
 both resets straight from their pins. Each chain shifts on the rising edge of its clock, and every
 chain holds at most 2,000 flops. The chain lengths are set by the scan insertion and are listed in the
-integration notes. The top's own logic holds about 22,000 ``clk`` flops, so it has fourteen ``clk``
+integration notes. The top's own logic holds about 23,000 ``clk`` flops, so it has fourteen ``clk``
 chains of at most 2,000 flops (design review, row R12).
 
 .. list-table::
