@@ -266,3 +266,41 @@ signoff-scripts: bank-eco top-final
 	scripts/scan_shift.py $(bank_eco_results)/6_final.odb
 	scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --block disp_bank=$(bank_eco_results)/6_final.odb
 	$(MAKE) check-flat-timing check-idle-power
+
+# ==============================================================================
+# Hand-off to chip integration: pin order, views of both levels and the
+# assembled GDS. HANDOFF_BUILD may name another finished build folder, which
+# is then only read, and none of the flow's stages runs for it.
+
+.PHONY: pin-order bank-pin-order top-pin-order
+
+HANDOFF_BUILD ?= $(CURDIR)/build
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_BANK_RUN ?=
+HANDOFF_TOP_RUN ?=
+
+handoff_bank_results := $(HANDOFF_BUILD)/disp_bank/results/asap7/disp_bank/eco
+handoff_top_results := $(HANDOFF_BUILD)/disp_top/results/asap7/disp_top/base
+
+ifeq ($(HANDOFF_BUILD),$(CURDIR)/build)
+handoff_bank_stage := bank-views
+handoff_top_stage := top-views
+endif
+
+# Pin groups along each edge of a final database: database, run, target, report
+pin_report = mkdir -p $(HANDOFF_DIR)/logs; \
+  PIN_ODB=$(1) PIN_DATABASE=$(patsubst $(HANDOFF_BUILD)/%,build/%,$(1)) PIN_RUN="$(2)" \
+  PIN_TARGET=$(3) PIN_REPORT=$(4).next openroad -no_init -exit flow/scripts/pin_report.tcl \
+  > $(HANDOFF_DIR)/logs/$(notdir $(4)).log 2>&1 \
+  || { rm -f $(4).next; tail -5 $(HANDOFF_DIR)/logs/$(notdir $(4)).log; exit 1; }; \
+  mv $(4).next $(4)
+
+pin-order: bank-pin-order top-pin-order
+
+bank-pin-order: $(handoff_bank_stage)
+	mkdir -p doc/pins
+	$(call pin_report,$(handoff_bank_results)/6_final.odb,$(HANDOFF_BANK_RUN),$@,doc/pins/disp_bank.txt)
+
+top-pin-order: $(handoff_top_stage)
+	mkdir -p doc/pins
+	$(call pin_report,$(handoff_top_results)/6_final.odb,$(HANDOFF_TOP_RUN),$@,doc/pins/disp_top.txt)
