@@ -272,15 +272,21 @@ signoff-scripts: bank-eco top-final
 # assembled GDS. HANDOFF_BUILD may name another finished build folder, which
 # is then only read, and none of the flow's stages runs for it.
 
-.PHONY: pin-order bank-pin-order top-pin-order
+.PHONY: pin-order bank-pin-order top-pin-order handoff handoff-bank handoff-top
 
 HANDOFF_BUILD ?= $(CURDIR)/build
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_BANK_RUN ?=
 HANDOFF_TOP_RUN ?=
+HANDOFF_BANK_SDC ?= constraints/disp_bank.sdc
+HANDOFF_TOP_SDC ?= constraints/disp_top.sdc
 
 handoff_bank_results := $(HANDOFF_BUILD)/disp_bank/results/asap7/disp_bank/eco
+handoff_bank_views := $(HANDOFF_BUILD)/disp_bank/views
 handoff_top_results := $(HANDOFF_BUILD)/disp_top/results/asap7/disp_top/base
+handoff_top_views := $(HANDOFF_BUILD)/disp_top/views
+handoff_corners := slow fast typical
+handoff_modes := func shift
 
 ifeq ($(HANDOFF_BUILD),$(CURDIR)/build)
 handoff_bank_stage := bank-views
@@ -295,6 +301,13 @@ pin_report = mkdir -p $(HANDOFF_DIR)/logs; \
   || { rm -f $(4).next; tail -5 $(HANDOFF_DIR)/logs/$(notdir $(4)).log; exit 1; }; \
   mv $(4).next $(4)
 
+# One mode's constraints written out on a final database: design, mode,
+# results folder, committed SDC, extra Liberty
+mode_sdc = SDC_MODE=$(2) SDC_ODB=$(3)/6_final.odb SDC_SPEF=$(3)/6_final.spef SDC_SOURCE=$(4) \
+  SDC_EXTRA_LIBERTY="$(5)" SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+  openroad -no_init -exit flow/scripts/mode_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2)_sdc.log 2>&1 \
+  || { tail -5 $(HANDOFF_DIR)/logs/$(1)_$(2)_sdc.log; exit 1; }
+
 pin-order: bank-pin-order top-pin-order
 
 bank-pin-order: $(handoff_bank_stage)
@@ -304,3 +317,48 @@ bank-pin-order: $(handoff_bank_stage)
 top-pin-order: $(handoff_top_stage)
 	mkdir -p doc/pins
 	$(call pin_report,$(handoff_top_results)/6_final.odb,$(HANDOFF_TOP_RUN),$@,doc/pins/disp_top.txt)
+
+# Bank: the ECO database's GDS, netlist and SPEF, the views target's LEF and
+# Liberty. The kit has one set of extraction rules, so each corner's SPEF is
+# the same extraction, as in the top's views. The committed SDC needs the
+# sign-off installation's helper to find its budgets' reference register, so
+# each mode is written out here with that register named.
+handoff-bank: $(handoff_bank_stage)
+	rm -rf $(HANDOFF_DIR)/disp_bank
+	mkdir -p $(HANDOFF_DIR)/disp_bank $(HANDOFF_DIR)/logs
+	cp $(handoff_bank_results)/6_final.gds $(HANDOFF_DIR)/disp_bank/disp_bank.gds
+	cp $(handoff_bank_views)/disp_bank.lef $(HANDOFF_DIR)/disp_bank/disp_bank.lef
+	cp $(handoff_bank_results)/6_final.v $(HANDOFF_DIR)/disp_bank/disp_bank.v
+	for corner in $(handoff_corners); do \
+	  cp $(handoff_bank_views)/disp_bank_$$corner.lib $(HANDOFF_DIR)/disp_bank/; \
+	  cp $(handoff_bank_results)/6_final.spef $(HANDOFF_DIR)/disp_bank/disp_bank_$$corner.spef; \
+	done
+	for mode in $(handoff_modes); do \
+	  $(call mode_sdc,disp_bank,$${mode},$(handoff_bank_results),$(HANDOFF_BANK_SDC),); \
+	done
+	$(call pin_report,$(handoff_bank_results)/6_final.odb,$(HANDOFF_BANK_RUN),handoff,$(HANDOFF_DIR)/disp_bank/disp_bank_pins.txt)
+
+# Top: the views target's files. Its GDS already holds the eight banks' ECO
+# layout (ADDITIONAL_GDS at the top's GDS step), so it is the assembled GDS,
+# and it is checked against the bank's own GDS. Each mode's SDC is written out
+# as the bank's is, with the bank's slow view that the top was built with.
+handoff-top: handoff-bank $(handoff_top_stage)
+	rm -rf $(HANDOFF_DIR)/disp_top
+	mkdir -p $(HANDOFF_DIR)/disp_top $(HANDOFF_DIR)/logs
+	cp $(handoff_top_views)/disp_top.gds $(HANDOFF_DIR)/disp_top/disp_top.gds
+	klayout -b -rd top_gds=$(HANDOFF_DIR)/disp_top/disp_top.gds \
+	  -rd bank_gds=$(HANDOFF_DIR)/disp_bank/disp_bank.gds -r flow/scripts/gds_banks.py
+	cp $(handoff_top_views)/disp_top.lef $(HANDOFF_DIR)/disp_top/disp_top.lef
+	cp $(handoff_top_views)/disp_top.v $(HANDOFF_DIR)/disp_top/disp_top.v
+	for corner in $(handoff_corners); do \
+	  cp $(handoff_top_views)/disp_top_$$corner.lib $(handoff_top_views)/disp_top_$$corner.spef \
+	    $(HANDOFF_DIR)/disp_top/; \
+	done
+	for mode in $(handoff_modes); do \
+	  $(call mode_sdc,disp_top,$${mode},$(handoff_top_results),$(HANDOFF_TOP_SDC),$(HANDOFF_BUILD)/disp_top/bank_views/disp_bank_slow.lib); \
+	done
+	$(call pin_report,$(handoff_top_results)/6_final.odb,$(HANDOFF_TOP_RUN),handoff,$(HANDOFF_DIR)/disp_top/disp_top_pins.txt)
+
+handoff: handoff-bank handoff-top
+	cd $(HANDOFF_DIR) && sha256sum disp_bank/* disp_top/* > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/disp_bank $(HANDOFF_DIR)/disp_top
