@@ -3,91 +3,337 @@ Integration notes
 
 bandoneon-disp is delivered as one top level, ``disp_top``, that holds eight hardened copies of the
 bank partition ``disp_bank``. This page gives what chip integration needs beyond the ports and
-registers of the interface document: the partition's budgets, its outline and pins, and the views
-that the build writes.
+registers of the interface document: the views that the build writes, the partitions' budgets, the
+pin order and the assembled layout. The floorplan record gives the layout's measured figures.
 
 Hand-off views
 --------------
 
-The bank partition's views are built by make targets. The top level's views follow once the top is
-routed, which it is not yet (see the README).
+Every view is made by the flow's own targets. ``make handoff`` gathers them into ``build/handoff``,
+one folder a level, writes the SDC of each mode, which no other target writes, and adds a
+``SHA256SUMS`` file. Run from a checkout, it first brings the bank's views and the top's views up to
+date. ``HANDOFF_BUILD=DIR`` gathers from another finished build folder instead and runs no stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 26 26 24
 
    * - view
-     - bank partition
-     - top level
-   * - GDS, netlist, SPEF
-     - ``make bank-final`` (``6_final.*`` in the bank's results)
-     - not built yet
-   * - LEF abstract and Liberty, one file a corner (slow, fast, typical)
-     - ``make bank-views`` (``build/disp_bank/views``)
-     - not built yet
-   * - placed abstract for the top's synthesis and placement
-     - ``make bank-placed-views`` (``build/disp_bank/placed_views``)
-     -
-   * - SDC
-     - ``constraints/disp_bank.sdc``
-     - ``constraints/disp_top.sdc``
+     - bank, made by
+     - top, made by
+     - file in ``build/handoff``
+   * - GDS
+     - ``make bank-eco`` (ECO database)
+     - ``make top-final``, copied by ``make top-views``
+     - ``disp_bank/disp_bank.gds``, ``disp_top/disp_top.gds`` (assembled)
+   * - LEF abstract
+     - ``make bank-views``
+     - ``make top-views``
+     - ``DESIGN/DESIGN.lef``
+   * - Liberty, slow, fast and typical
+     - ``make bank-views``
+     - ``make top-views``
+     - ``DESIGN/DESIGN_slow.lib``, ``_fast.lib``, ``_typical.lib``
+   * - Verilog netlist
+     - ``make bank-eco``
+     - ``make top-final``, copied by ``make top-views``
+     - ``DESIGN/DESIGN.v``
+   * - SPEF, slow, fast and typical
+     - ``make bank-eco``, one file copied for each corner by ``make handoff``
+     - ``make top-views``
+     - ``DESIGN/DESIGN_slow.spef``, ``_fast.spef``, ``_typical.spef``
+   * - SDC, func and shift
+     - ``make handoff``
+     - ``make handoff``
+     - ``DESIGN/DESIGN_func.sdc``, ``DESIGN/DESIGN_shift.sdc``
+   * - pin order
+     - ``make bank-pin-order`` (``doc/pins``), ``make handoff``
+     - ``make top-pin-order`` (``doc/pins``), ``make handoff``
+     - ``DESIGN/DESIGN_pins.txt``
 
-Each Liberty view is written in an OpenROAD session that has only its own corner loaded, and from
-the SDC without a driving cell on the clock. With several corners loaded the fast view would carry the
-slow clock-to-output, and a driver on the clock port would be counted into every arc.
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+extraction. Each Liberty view is written in an OpenROAD session that has only its own corner loaded,
+and from the SDC without a driving cell on the clock. With several corners loaded the fast view would
+carry the slow clock-to-output, and a driver on the clock port would be counted into every arc. The
+Liberty, SDC and SPEF files are in ps and fF.
 
-Bank partition budgets
-----------------------
+The committed constraints count every port budget from the register nearest the mean clock arrival,
+which a helper of the sign-off installation finds on the built tree. The hand-off SDC is therefore
+written out for each mode (``flow/scripts/mode_sdc.tcl``) on the final database and its SPEF at the
+slow corner, with that register named as the reference pin of every port delay. The integrator needs
+no helper to read it. In func mode these are the registers that sign-off's own slow sessions chose
+in runs S11 and T21. In shift mode the session picked another register near the mean than sign-off
+did, for both levels.
+
+``make bank-placed-views`` writes a placed abstract of the bank for the top's synthesis in CI. It is
+not a hand-off view.
+
+Assembled GDS
+~~~~~~~~~~~~~
+
+The assembled layout is ``build/handoff/disp_top/disp_top.gds``. The top's GDS step merges the bank's
+final ECO GDS into the top (``BANK_GDS``, given to the flow as an additional GDS), so the top's
+``6_final.gds`` already holds the eight banks and no merge of our own is needed. ``make handoff``
+checks the gathered file against the gathered bank GDS with ``flow/scripts/gds_banks.py`` (KLayout):
+eight placed copies, the same outline, the same shapes on every layer and the same child cells. In
+runs S11 and T21 each copy holds 291,372 shapes on 13 layers. The memories (``fakeram7_64x256``,
+``fakeregfile_128x64``) are empty cells in both GDS files, because the kit has no layout for them.
+
+Partition budgets
+-----------------
 
 Every input of ``disp_bank`` lands in a register beside its pin, and every output leaves one. The
 partition therefore keeps little of the cycle for itself and gives the spine the rest. Budgets count
-from the mean clock arrival at the bank's registers.
+from the mean clock arrival at the bank's registers, with a minimum delay of 0 on every port. The
+specification derives them in its Budgets section. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs carry 5 fF, as the top's spine presents them.
+
+The slack columns are from the bank's whole sign-off on its ECO database in run S11 (SIGNOFF PASS).
+Each is the worst of the timed endpoints whose worst path starts at a port of the group (for
+outputs, ends at one), in func mode at 888 ps, and in shift mode at 10 ns for the scan ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 26 14 20 13 13 14
 
    * - ports
-     - input max / min
-     - output max / min
-     - left inside the bank
-   * - ``wr_bus``, ``wr_half``, ``rq_*``, ``inject_*``, ``bank_id``, ``rst_n``
+     - budget max / min
+     - origin
+     - setup SS
+     - hold SS
+     - hold FF
+   * - ``wr_bus``, ``wr_half`` (input)
      - 600 / 0 ps
-     -
-     - 288 ps less setup and 27 ps of uncertainty
-   * - ``rs_*``, ``overflow``
-     -
+     - specification, Budgets
+     - +3.3 ps
+     - +45.3 ps
+     - +13.3 ps
+   * - ``rq_*`` (input)
      - 600 / 0 ps
-     - clock-to-output and the pin buffer
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - specification, Budgets
+     - +5.2 ps
+     - +71.5 ps
+     - +26.6 ps
+   * - ``inject_*`` (input)
+     - 600 / 0 ps
+     - specification, Budgets
+     - +10.7 ps
+     - +69.1 ps
+     - +31.6 ps
+   * - ``rst_n``, ``bank_id`` (input)
+     - 600 / 0 ps
+     - specification, Budgets
+     - +10.3 ps
+     - +83.7 ps
+     - +19.2 ps
+   * - ``rs_*`` (output)
+     - 600 / 0 ps
+     - specification, Budgets
+     - +40.2 ps
+     - +101.5 ps
+     - +43.1 ps
+   * - ``overflow`` (output)
+     - 600 / 0 ps
+     - specification, Budgets
+     - +40.6 ps
+     - +177.9 ps
+     - +89.9 ps
+   * - ``scan_en``, ``scan_in`` (input, shift)
      - 30% of the period
+     - specification, Budgets
+     - +6,720.8 ps
+     - +92.7 ps
+     - +36.9 ps
+   * - ``scan_out`` (output, shift)
      - 30% of the period
-     -
+     - specification, Budgets
+     - +6,716.9 ps
+     - +206.0 ps
+     - +100.0 ps
+
+The 600 ps leave the bank 888 - 600 - 27 = 261 ps from an input pin to its register, or from its
+output register to the pin. The write buses have the least margin (+3.3 ps at SS), since their worst
+path passes a 146 ps hold buffer between the pin and the register.
 
 The write-bus payload registers sit behind four clock gates a bus, enabled by the bus valid bit
 alone. A gate stands at the root of its own subtree, so its clock arrives well ahead of the mean,
 and the 288 ps left after the input budget leave no time for a bank compare ahead of the enable. The
 bank compare therefore feeds an ungated match flop, and the queue takes only matching writes.
 
-Outline, pins and supplies
---------------------------
+Top budgets
+~~~~~~~~~~~
 
-The bank's core is sized by the flow from its synthesized cell area at 53% utilization, with an
-aspect of 3:2 and the long edge on the spine. Run F4 gave a die of 132.8 x 89.0 um
-(the LEF abstract is the reference, because the outline follows the cell area). Every signal pin is
-on the north edge, on M3 and M5, in the order that ``flow/disp_bank/pin_order.tcl`` defines and
-``build/disp_bank/pin_order.txt`` records for each run:
+The top's port budgets are set by its surroundings, as the specification's Budgets section gives
+them. They count from the mean clock arrival at the top's registers, with a minimum delay of 0.
+Inputs are driven by ``BUFx4_ASAP7_75t_R``. The read port's outputs carry 10 fF, every other output
+5 fF.
 
-* the low 128 data bits of the four write buses, bit by bit interleaved, then the bus control fields,
-  ``wr_half``, ``bank_id``, ``rst_n``, the scan ports, ``inject_*`` and ``overflow``,
-* ``clk`` at the middle of the edge,
-* the high 128 data bits of the buses,
-* at the east third, ``rq_*`` and then ``rs_corrected``, ``rs_uncorrected``, ``rs_map`` and
-  ``rs_data``.
+The slack columns are from the top's whole sign-off in run T21, which ended SIGNOFF FAIL with
+timing open, so the negative figures are open items (``signoff/pending``). They are taken as for the
+bank, with the count of missing endpoints in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 20 14 14 14
+
+   * - interface
+     - budget max / min
+     - origin
+     - setup SS
+     - hold SS
+     - hold FF
+   * - token lanes, inputs
+     - 360 / 0 ps
+     - specification, Budgets (gather DMA next to the lanes)
+     - -211.8 ps (30)
+     - -148.2 ps (1,122)
+     - -116.3 ps (1,116)
+   * - token lanes, ``laneL_ready``
+     - 360 / 0 ps
+     - specification, Budgets
+     - +184.0 ps
+     - +250.9 ps
+     - +117.3 ps
+   * - read request, inputs
+     - 400 / 0 ps
+     - specification, Budgets (expert engines across the cluster)
+     - -50.6 ps (2)
+     - -67.6 ps (10)
+     - -30.9 ps (7)
+   * - read data and status, outputs
+     - 400 / 0 ps
+     - specification, Budgets
+     - -434.5 ps (723)
+     - +85.9 ps
+     - +44.6 ps
+   * - register port, inputs (``reg_clk``)
+     - 2,000 / 0 ps
+     - specification, Budgets
+     - +1,617.5 ps
+     - -6.8 ps (2)
+     - -1.7 ps (1)
+   * - register port, outputs (``reg_clk``)
+     - 2,000 / 0 ps
+     - specification, Budgets
+     - +1,662.9 ps
+     - +180.1 ps
+     - +93.1 ps
+   * - scan and test inputs (shift)
+     - 30% of the port's clock period
+     - specification, Budgets
+     - +5,946.3 ps
+     - -108.5 ps (3)
+     - -74.4 ps (4)
+   * - scan outputs (shift)
+     - 30% of the port's clock period
+     - specification, Budgets
+     - +6,098.9 ps
+     - +188.7 ps
+     - +94.0 ps
+   * - ``rst_n``, ``reg_rst_n``
+     - 30% of the period from the clock's edge at the pin, bounded by one period
+     - specification, Budgets
+     - +581.7 ps
+     - no hold check
+     - no hold check
+
+The lanes' setup misses at SS are ten leaf clock-gate enables and twenty control flops of the lane
+phase, lane and route store. Their hold misses are the lane entries' data and token registers and the
+route store's fields. The read port's output misses are 650 ``rd_data`` and 73 ``rd_map`` bits, from
+the collection register, and its input misses are ``rd_req_valid`` into the half control. The
+register port's hold misses are two held-address bits of the bridge. In run T21 the top had 26 scan ports, with ``scan_in[24]``
+on ``reg_clk``. The current constraints have 31, with ``scan_in[30]`` on ``reg_clk``, and the same
+budgets.
+
+Pin order
+---------
+
+The pin order of each level is generated from its final database by ``make bank-pin-order`` and
+``make top-pin-order`` into ``doc/pins/disp_bank.txt`` and ``doc/pins/disp_top.txt``. Each file lists
+the pin groups along every edge in edge order, with their layers and first and last pin centres, and
+names the database it was read from. The committed files are from runs S11 and T21, and are written
+again from the final run. The bank's order is defined in ``flow/disp_bank/pin_order.tcl``, and
+``build/disp_bank/pin_order.txt`` records it pin by pin for each run.
+
+The bank (132.829 x 88.957 um) has all 1,485 signal pins on its north edge, alternating between M3
+and M5, west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - group
+     - x, um
+     - notes
+   * - ``wr_bus`` bits 34 to 161 of each word
+     - 1.1 to 37.9
+     - the low 128 data bits, the four words interleaved bit by bit
+   * - ``wr_bus`` bits 0 to 33 of each word
+     - 38.0 to 47.7
+     - the bus control fields, interleaved likewise
+   * - ``wr_half``, ``bank_id``, ``rst_n``, scan, ``inject_*``, ``overflow``
+     - 47.8 to 50.1
+     -
+   * - ``wr_bus`` bits 162 to 289 of each word
+     - 50.1 to 88.0
+     - the high 128 data bits, interleaved, with ``clk`` between them at 66.4
+   * - ``rq_*``
+     - 89.1 to 90.3
+     -
+   * - ``rs_corrected``, ``rs_uncorrected``, ``rs_map``
+     - 90.4 to 94.2
+     -
+   * - ``rs_data[0:255]``
+     - 94.4 to 131.8
+     -
 
 The north row of banks is mirrored (MX) at the top, so its pins face the spine from above. The bank
 routes signals on M1 to M6 and has its VDD and VSS pins on M6 straps. The top joins them from M7
 through V6 with a cut pitch of 0.34 x 0.08 um.
+
+The top (601.128 x 328.050 um) has its pins on the west and east edges within the spine's band, 1 um
+inside it, alternating between M4 and M6, south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 34
+
+   * - edge
+     - group
+     - y, um
+     - notes
+   * - west
+     - lane 0
+     - 90.0 to 150.8
+     - ``lane0_data[0:255]`` first, ``lane0_ready`` last
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 151.0 to 161.6
+     -
+   * - west
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 161.7 to 162.3
+     - ``clk`` on the spine's centre line
+   * - west
+     - register port
+     - 162.5 to 176.8
+     - ``reg_req`` to ``reg_rdata``
+   * - west
+     - lane 1
+     - 177.0 to 237.9
+     - lane 0's order mirrored, ``lane1_data[255:0]`` last
+   * - east
+     - read data and map of banks 0, 2, 4 and 6
+     - 90.0 to 163.5
+     - ``rd_data[256b:256b+255]`` then ``rd_map[25b:25b+24]`` for bank b
+   * - east
+     - ``rd_req_*``, ``rd_req_ready``, ``rd_valid``, ``rd_op``, ``rd_first``, ``rd_error``
+     - 163.5 to 164.5
+     -
+   * - east
+     - read map and data of banks 7, 5, 3 and 1
+     - 164.5 to 238.0
+     - the south row's order mirrored, descending bits
 
 Clock, reset and scan
 ---------------------
