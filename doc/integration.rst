@@ -194,13 +194,13 @@ bank, with the count of missing endpoints in brackets.
      - +184.0 ps
      - +250.9 ps
      - +117.3 ps
-   * - read request, inputs
+   * - read port, inputs
      - 400 / 0 ps
      - specification, Budgets (expert engines across the cluster)
      - -50.6 ps (2)
      - -67.6 ps (10)
      - -30.9 ps (7)
-   * - read data and status, outputs
+   * - read port, outputs
      - 400 / 0 ps
      - specification, Budgets
      - -434.5 ps (723)
@@ -241,9 +241,10 @@ The lanes' setup misses at SS are ten leaf clock-gate enables and twenty control
 phase, lane and route store. Their hold misses are the lane entries' data and token registers and the
 route store's fields. The read port's output misses are 650 ``rd_data`` and 73 ``rd_map`` bits, from
 the collection register, and its input misses are ``rd_req_valid`` into the half control. The
-register port's hold misses are two held-address bits of the bridge. In run T21 the top had 26 scan ports, with ``scan_in[24]``
-on ``reg_clk``. The current constraints have 31, with ``scan_in[30]`` on ``reg_clk``, and the same
-budgets.
+register port's hold misses are two held-address bits of the bridge.
+
+In run T21 the top had 26 scan ports, with ``scan_in[24]`` on ``reg_clk``. The current constraints
+have 31, with ``scan_in[30]`` on ``reg_clk``, and the same budgets.
 
 Pin order
 ---------
