@@ -550,9 +550,9 @@ chains of at most 2,000 flops (design review, row R12).
      - ``reg_clk``
      - the top's ``reg_clk`` chain (register port)
 
-While ``scan_en`` is 0, ``scan_out[15:0]`` are 0. ``scan_out[30:16]`` show the last flop of their
-chain, so they can change in func. The RTL, in which these chains are not yet stitched, ties them
-to 0.
+While ``scan_en`` is 0, every ``scan_out`` bit is 0. The RTL gates the bank chains' outputs with
+``scan_en`` and ties ``scan_out[30:16]`` to 0; the flow stitches the top's own chains and ends each
+at its port in an AND gate with the last flop's scan enable, so they are 0 in func as well.
 
 Figures
 -------
