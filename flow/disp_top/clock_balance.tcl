@@ -215,6 +215,50 @@ dict for {gate_name flag} $templates {
   }
 }
 puts "clock_balance: [dict size $templates] bypassed gates copied to $copies leaf groups"
+
+# Ungated registers on a leaf that also drives gate copies go behind a
+# buffer of their own. Beside a copy they would stand its delay early (54
+# to 69 ps at SS), outside the port registers' window, and the leaf
+# balancing below, which delays a whole leaf, could not part them. With the
+# buffer each kind is a leaf of its own and is balanced as one.
+set mixed_master [[ord::get_db] findMaster $::env(CLOCK_MIXED_LEAF_BUFFER)]
+set leaf_nets [dict create]
+foreach name [dict keys $::leaf_gates] {
+  if { [string match clk_leaf_copy_* $name] } {
+    dict set leaf_nets [[[$block findInst $name] findITerm CLK] getNet] 1
+  }
+}
+set split 0
+dict for {net flag} $leaf_nets {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal]
+         && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend pins $iterm
+    }
+  }
+  if { [llength $pins] == 0 } {
+    continue
+  }
+  incr split
+  set buffer [odb::dbInst_create $block $mixed_master clk_leaf_ungated_$split]
+  set output [odb::dbNet_create $block clk_leaf_ungated_net_$split]
+  $output setSigType CLOCK
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    $pin disconnect
+    $pin connect $output
+  }
+  $buffer setLocation [expr { round($sum_x / [llength $pins]) }] [expr { round($sum_y / [llength $pins]) }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+puts "clock_balance: $split mixed leaves, their ungated registers behind a buffer"
 # The tree builder clones a gate with many registers (clone_N_NAME), and in
 # run T16 it left some clones' clock pins unconnected: such a clone takes the
 # clock of the gate it was cloned from

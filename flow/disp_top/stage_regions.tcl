@@ -207,7 +207,9 @@ proc stage_groups {} {
   set centre_y [expr { ($spine_low + $spine_high) / 2 }]
   set groups {}
 
-  # Collection register against the east edge, each flop beside its port
+  # Collection register against the east edge, each flop beside its port,
+  # in a band of 20 um (about a quarter of it flops) that leaves room for
+  # its selects' copies and the output buffers
   set flops {}
   set keys {}
   foreach inst [stage_flops u_read_control.] {
@@ -217,7 +219,7 @@ proc stage_groups {} {
       lappend keys [lindex $ports 0 1]
     }
   }
-  set width 14.0
+  set width 20.0
   set collection_x [expr { $die_width - 2.0 - $width / 2 }]
   lappend groups [list collection $flops \
     [list [expr { $die_width - 2.0 - $width }] [expr { $spine_low + 1.0 }] \
