@@ -291,7 +291,11 @@ proc stage_groups {} {
     lappend groups [list lane_buffer$lane $flops $box x [lmap inst $flops { stage_plain_name $inst }]]
   }
 
-  # Lane port registers at the west edge beside their lane's pins
+  # Lane port registers 80 um east of the west edge, level with their lane's
+  # pins. Their input paths have the lane ports' budget to spare, and the
+  # segment on to the lane buffers, which ends in the select decode and the
+  # head register, keeps to about 290 um (design review R17).
+  set lane_port_x 80.0
   foreach lane { 0 1 } {
     set flops [stage_flops "g_lane\[$lane\].u_lane_port."]
     lassign [stage_port_span "lane${lane}_*"] low high
@@ -301,7 +305,8 @@ proc stage_groups {} {
       set source [stage_source_port $inst]
       lappend keys [expr { [llength $source] == 2 ? [lindex $source 1] : ($low + $high) / 2 }]
     }
-    lappend groups [list lane_port$lane $flops [list 1.0 $low [expr { 1.0 + $width }] $high] y $keys]
+    lappend groups [list lane_port$lane $flops \
+      [list $lane_port_x $low [expr { $lane_port_x + $width }] $high] y $keys]
   }
 
   return $groups
