@@ -500,7 +500,7 @@ after the pin changes. A port never accepts a transfer while the logic behind it
      - minimum length
      - while it acts
    * - ``rst_n`` alone
-     - 6 ``clk`` cycles (5.4 ns)
+     - 6 ``clk`` cycles (5.3 ns)
      - Strips in flight are dropped, both halves go FREE and their slots read as zeros, the lanes
        expect a routing phase, and every register takes its reset value. ``laneL_ready``,
        ``rd_req_ready`` and ``rd_valid`` are 0. A register handshake that is already open finishes,
