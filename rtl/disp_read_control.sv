@@ -3,7 +3,8 @@
 // pipeline carries each op's kind beside the banks' E1 to E4 and the read relays'
 // E5. The E6 collection register takes the relayed rows, the segment table or
 // zeros and drives rd_* itself, so every op answers seven cycles after it was
-// accepted.
+// accepted. A table read also holds its buffer against the segment scan until
+// the collection register has taken it.
 module disp_read_control
   import disp_pkg::*;
 (
@@ -28,6 +29,7 @@ module disp_read_control
   input  logic [BANKS-1:0]                     bank_corrected,
   input  logic [BANKS-1:0]                     bank_uncorrected,
   output logic                                 table_parity,
+  output logic [1:0]                           table_reading,
   input  logic [32*EXPERTS-1:0]                table_word,
   output logic                                 response_valid,
   output logic [1:0]                           response_op,
@@ -40,6 +42,7 @@ module disp_read_control
 );
 
   localparam int STAGES = 6;
+  localparam int HOLD_STAGES = STAGES - 3;
   localparam int TABLE_BITS = 32 * EXPERTS;
   localparam int TABLE_BANKS = TABLE_BITS / DATA_BITS;
   localparam int GROUP_BITS = 32;
@@ -52,6 +55,7 @@ module disp_read_control
   logic [STAGES-1:0][1:0]      stage_op;
   logic [STAGES-1:0]           stage_first;
   logic [STAGES-1:0]           stage_table;
+  logic [1:0]                  table_reading_next;
   logic                        next_valid;
   logic [BANKS-1:0][GROUPS-1:0]        select_row;
   logic [TABLE_BANKS-1:0][GROUPS-1:0]  select_table;
@@ -108,6 +112,27 @@ module disp_read_control
 
   // The table buffer of the op's own half, which stays until that half is released
   assign table_parity = stage_table[STAGES-1];
+
+  // Table reads in flight. A read accepted in cycle c is collected at edge c + 6,
+  // and a release in c + 1 to c + 3 lets the scan write its buffer at c + 3 to
+  // c + 5. The buffer's flag is registered from E0 to E2, since the scan stands
+  // about 300 um west, and so holds the scan's start in cycles c + 2 to c + 4.
+  always_comb begin
+    table_reading_next = '0;
+    for (int stage = 0; stage < HOLD_STAGES; stage++) begin
+      if (stage_valid[stage] && stage_op[stage] == OP_TABLE) begin
+        table_reading_next[stage_table[stage]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_reading <= '0;
+    end else begin
+      table_reading <= table_reading_next;
+    end
+  end
 
   // Collection selects, forced low during reset to load zeros, and the
   // collection enable, forced high. Each is a register set one cycle ahead

@@ -12,6 +12,7 @@ module disp_segment_scan
   input  logic                              routing_done,
   input  logic                              histogram_pending,
   input  logic [1:0]                        table_busy,
+  input  logic [1:0]                        table_reading,
   input  logic                              lanes_empty,
   input  logic [EXPERTS-1:0][6:0]           lane0_counts,
   input  logic [EXPERTS-1:0][6:0]           lane1_counts,
@@ -35,6 +36,7 @@ module disp_segment_scan
   localparam int PREFIX = EXPERTS - 1;
 
   logic                              busy;
+  logic [1:0]                        buffer_free;
   logic                              sample_valid;
   logic                              rows_valid;
   logic                              low_valid;
@@ -56,8 +58,10 @@ module disp_segment_scan
   logic [PREFIX-1:0][ROW_BITS-1:0]   high_sum;
   logic                              high_gated_clk;
 
-  // Start once both lanes have counted their last routing beat and the buffer is free
-  assign scan_start = ~busy & routing_done & ~histogram_pending & ~table_busy[write_parity];
+  // Start once both lanes have counted their last routing beat and the buffer is
+  // free, with no table read of it in flight
+  assign buffer_free = ~(table_busy | table_reading);
+  assign scan_start = ~busy & routing_done & ~histogram_pending & buffer_free[write_parity];
 
   // Control
   assign write_clip = sample_valid;

@@ -135,6 +135,7 @@ module disp_top
   logic [EXPERTS-1:0][7:0]             table_count;
   logic [EXPERTS-1:0][ROW_BITS-1:0]    table_start;
   logic                                table_parity;
+  logic [1:0]                          table_reading;
   logic [32*EXPERTS-1:0]               table_word;
   logic [EXPERTS-1:0][7:0]             block_dropped;
 
@@ -346,6 +347,7 @@ module disp_top
     .routing_done      (routing_done),
     .histogram_pending (|histogram_pending),
     .table_busy        (table_busy),
+    .table_reading     (table_reading),
     .lanes_empty       (&lane_empty),
     .lane0_counts      (histogram_counts[0]),
     .lane1_counts      (histogram_counts[1]),
@@ -497,6 +499,7 @@ module disp_top
     .bank_corrected       (relay_corrected),
     .bank_uncorrected     (relay_uncorrected),
     .table_parity         (table_parity),
+    .table_reading        (table_reading),
     .table_word           (table_word),
     .response_valid       (rd_valid),
     .response_op          (rd_op),
