@@ -2987,6 +2987,7 @@ module disp_tb;
       int block;
       int previous;
       int values [EXPERTS];
+      held_table_reads();
       read_mode = READ_RANDOM;
       read_stall_percent = 25;
       lane_stall_percent[0] = 20;
@@ -3015,6 +3016,95 @@ module disp_tb;
       wait_quiet();
       check_all_registers();
       check_status(32'h0, 32'h3F);
+    endtask
+
+    function string kept_case(input int index);
+      case (index)
+        0: return "worked_example";
+        1: return "one_expert";
+        2: return "worst_padding";
+        3: return "capacity_mixed";
+        default: return "duplicate_experts";
+      endcase
+    endfunction
+
+    // One case file's block with a single strip, after its configuration
+    task send_case_strip(input string name, output int block);
+      block = -1;
+      if (!load_case(name)) begin
+        return;
+      end
+      write_case_configuration();
+      block = new_block();
+      case_routing(block);
+      build_block(block);
+      compare_case(name, block);
+      push_routing(block);
+      push_strip(block);
+    endtask
+
+    // Table read of the draining half, then its release delay cycles later
+    task read_table_and_release(input int delay);
+      request_t item;
+      item.row = 0;
+      item.gap = 0;
+      item.op = OP_TABLE;
+      read_queue.push_back(item);
+      item.gap = 8'(delay - 1);
+      item.op = OP_RELEASE;
+      read_queue.push_back(item);
+      while (!finished && (read_queue.size() > 0 || read_presenting)) begin
+        @(clock_rise);
+      end
+      if (expected.size() != 2 || expected[0].op != OP_TABLE || int'(expected[1].accepted - expected[0].accepted) != delay) begin
+        fail($sformatf("bench error: the release was not taken %0d cycles after the table read", delay));
+      end
+      wait_read_done();
+    endtask
+
+    // The reader keeps a block's only strip while the lanes finish the next
+    // block and send all the routing of the one after, which needs the same
+    // table buffer. A table read of the kept half and its release one to four
+    // cycles later must still return the kept block's table. The kept blocks
+    // come from the reference model's case files.
+    task held_table_reads();
+      int held;
+      int middle;
+      int next;
+      read_mode = READ_MANUAL;
+
+      send_case_strip(kept_case(0), held);
+      for (int delay = 1; delay <= 4 && held >= 0; delay++) begin
+        middle = new_block();
+        routing_uniform(middle);
+        push_block(middle, 1);
+        wait_block_started(middle);
+        send_case_strip(kept_case(delay), next);
+        if (next < 0) begin
+          break;
+        end
+
+        // All routing taken, and the lanes wait at the block's first strip beat
+        while (!finished && block_routing_taken[next] < TOKENS) begin
+          @(clock_rise);
+        end
+        wait_cycles(16);
+        if (strip_beats_taken[block_first_strip[next]] > 0) begin
+          fail($sformatf("block %0d took a strip beat while its table buffer still held block %0d", next, held));
+        end
+
+        wait_landed(block_first_strip[held]);
+        read_table_and_release(delay);
+        wait_landed(block_first_strip[middle]);
+        read_table_and_release(1);
+        held = next;
+      end
+
+      if (held >= 0) begin
+        wait_landed(block_first_strip[held]);
+        read_table_and_release(1);
+      end
+      program_strip = read_strip;
     endtask
 
     // ------------------------------------------------------------------
