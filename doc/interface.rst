@@ -217,10 +217,12 @@ The phases follow each other in this order:
    phase wait until lane 0's first beat has made that choice.
 
 The first strip of a block is accepted only after the block's segment scan, which takes a few cycles
-after both lanes have sent their 64th routing beat. A strip is accepted only when a half is free, and
-a block's routing only when the segment-table buffer of its parity (even or odd block number since
-reset) no longer serves an earlier block. The lanes wait in these cases with ready low, and nothing is
-lost.
+after both lanes have sent their 64th routing beat. The scan waits while the segment-table buffer of
+the block's parity (even or odd block number since reset) still serves an earlier block, which is
+while a half holds a strip of that block and in the four cycles after one that accepts a table read
+of it. A block's routing does not wait for the buffer, so the lanes wait at the block's first strip
+beat. A strip is also accepted only when a half is free. The lanes wait in these cases with ready
+low, and nothing is lost.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -599,9 +601,14 @@ the order is free.
      - They wait until lane 0's first beat has selected the phase.
    * - The lanes differ in route flag at the start of a phase.
      - Lane 0 decides, and lane 1's beat is handled in that phase and counted as an error.
-   * - A strip starts while no half is FREE, or a block's routing starts while its table buffer is
-       still in use.
-     - The lanes wait with ready low.
+   * - A strip starts while no half is FREE, or a block's first strip starts while its table buffer
+       still serves an earlier block.
+     - The lanes wait with ready low at the strip's first beat. The block's routing is taken in
+       either case.
+   * - A table read is followed by the release of its half, one or more cycles later, while the next
+       block of the same parity has sent its routing.
+     - The table read returns the released half's table. The next block's table is written after
+       the read has taken it.
    * - A row read is followed by a release in the next cycle.
      - The row read returns the strip's data. A release takes effect after every request accepted
        before it.
