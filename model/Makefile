@@ -13,9 +13,10 @@ MODELS := half_ownership write_pipeline
 
 model: $(MODELS)
 
+# Unpacked states run about a third faster and still take well under 1 GB
 $(BUILD)/%.c: %.m
 	@mkdir -p $(BUILD)
-	rumur --threads $(THREADS) --deadlock-detection stuck --set-capacity 4000000000 --output $@ $<
+	rumur --threads $(THREADS) --pack-state off --deadlock-detection stuck --set-capacity 1000000000 --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread

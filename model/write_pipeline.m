@@ -14,13 +14,14 @@ type
   lane_t: 0..1;
   tag_t: 0..TAGS-1;
   occupancy_t: 0..DEPTH;
-  landing_t: 0..DEPTH+1;
+  landing_t: 0..DEPTH+2;
   beat_t: 0..BEATS-1;
   writes_t: 0..2;
   stage_writes_t: 0..4;
+  bank_key_t: 0..100000000;
   half_state_t: enum { FREE, FILL, LAND, READ };
 
-  -- crossbar or bank input register: the cycle's writes per bank, all of one strip
+  -- crossbar, relay or bank input register: the cycle's writes per bank, all of one strip
   stage_t: record
     half: half_t;
     tag: tag_t;
@@ -62,6 +63,7 @@ var
 
   -- write path
   crossbar: stage_t;
+  relay: stage_t;
   bank_input: stage_t;
   queue: array [bank_t] of queue_t;
   map_stage: array [bank_t] of request_t;
@@ -94,6 +96,7 @@ begin
     (exists i: 0..QUEUE_LIMIT-1 do i < queue[b].count & queue[b].slot[i].half = h end)
     | (map_stage[b].valid & map_stage[b].half = h)
     | (stage_count(bank_input, b) > 0 & bank_input.half = h)
+    | (stage_count(relay, b) > 0 & relay.half = h)
     | (stage_count(crossbar, b) > 0 & crossbar.half = h)
   end;
 end;
@@ -124,6 +127,223 @@ begin
   undefine r.tag;
 end;
 
+function rotated(t: tag_t; shift: tag_t): tag_t;
+begin
+  return (t + TAGS - shift) % TAGS;
+end;
+
+procedure rotate_tag(var t: tag_t; shift: tag_t);
+begin
+  if !isundefined(t) then
+    t := rotated(t, shift);
+  end;
+end;
+
+procedure flip_half(var h: half_t);
+begin
+  if !isundefined(h) then
+    h := 1 - h;
+  end;
+end;
+
+-- Everything that one bank holds, as a number, to order the two banks
+function bank_key(b: bank_t): bank_key_t;
+var
+  key: bank_key_t;
+begin
+  key := occupancy[b] * (QUEUE_LIMIT + 1) + queue[b].count;
+  for i: 0..DEPTH-1 do
+    if i < queue[b].count then
+      key := key * (2 * TAGS + 1) + 1 + queue[b].slot[i].half * TAGS + queue[b].slot[i].tag;
+    else
+      key := key * (2 * TAGS + 1);
+    end;
+  end;
+  if map_stage[b].valid then
+    key := key * 3 + 1 + map_stage[b].half;
+  else
+    key := key * 3;
+  end;
+  for h: half_t do
+    if memory[h][b].valid then
+      key := key * (TAGS + 1) + 1 + memory[h][b].tag;
+    else
+      key := key * (TAGS + 1);
+    end;
+    if isundefined(expected[h][b]) then
+      key := key * 3;
+    elsif expected[h][b] then
+      key := key * 3 + 2;
+    else
+      key := key * 3 + 1;
+    end;
+  end;
+  key := ((key * 5 + crossbar.writes[b]) * 5 + relay.writes[b]) * 5 + bank_input.writes[b];
+  return key;
+end;
+
+procedure swap_flag(var first: boolean; var second: boolean);
+var
+  held: boolean;
+begin
+  if isundefined(first) then
+    undefine held;
+  else
+    held := first;
+  end;
+  if isundefined(second) then
+    undefine first;
+  else
+    first := second;
+  end;
+  if isundefined(held) then
+    undefine second;
+  else
+    second := held;
+  end;
+end;
+
+procedure swap_writes(var s: stage_t);
+var
+  held: stage_writes_t;
+begin
+  held := s.writes[0];
+  s.writes[0] := s.writes[1];
+  s.writes[1] := held;
+end;
+
+procedure swap_banks();
+var
+  held_occupancy: occupancy_t;
+  held_queue: queue_t;
+  held_map: request_t;
+  held_memory: memory_t;
+begin
+  held_occupancy := occupancy[0];
+  occupancy[0] := occupancy[1];
+  occupancy[1] := held_occupancy;
+  held_queue := queue[0];
+  queue[0] := queue[1];
+  queue[1] := held_queue;
+  held_map := map_stage[0];
+  map_stage[0] := map_stage[1];
+  map_stage[1] := held_map;
+  for h: half_t do
+    held_memory := memory[h][0];
+    memory[h][0] := memory[h][1];
+    memory[h][1] := held_memory;
+    swap_flag(expected[h][0], expected[h][1]);
+  end;
+  swap_writes(crossbar);
+  swap_writes(relay);
+  swap_writes(bank_input);
+end;
+
+-- Strip tags only meet in comparisons and steps of one, the two halves only in comparisons and
+-- toggles, and the two banks take every write pattern alike. So every state is stored with the
+-- read tag and the read half at 0 and the banks in order, which divides the state count by up
+-- to twelve and changes no verdict.
+procedure normalize();
+var
+  shift: tag_t;
+  swap_state: half_state_t;
+  swap_flag: boolean;
+  swap_count: landing_t;
+  swap_tag: tag_t;
+  swap_expected: array [bank_t] of boolean;
+  swap_memory: array [bank_t] of memory_t;
+begin
+  if read_half = 1 then
+    swap_state := state[0];
+    state[0] := state[1];
+    state[1] := swap_state;
+    swap_flag := land_load[0];
+    land_load[0] := land_load[1];
+    land_load[1] := swap_flag;
+    if isundefined(land_count[0]) then
+      undefine swap_count;
+    else
+      swap_count := land_count[0];
+    end;
+    if isundefined(land_count[1]) then
+      undefine land_count[0];
+    else
+      land_count[0] := land_count[1];
+    end;
+    if isundefined(swap_count) then
+      undefine land_count[1];
+    else
+      land_count[1] := swap_count;
+    end;
+    if isundefined(half_tag[0]) then
+      undefine swap_tag;
+    else
+      swap_tag := half_tag[0];
+    end;
+    if isundefined(half_tag[1]) then
+      undefine half_tag[0];
+    else
+      half_tag[0] := half_tag[1];
+    end;
+    if isundefined(swap_tag) then
+      undefine half_tag[1];
+    else
+      half_tag[1] := swap_tag;
+    end;
+    swap_expected := expected[0];
+    expected[0] := expected[1];
+    expected[1] := swap_expected;
+    swap_memory := memory[0];
+    memory[0] := memory[1];
+    memory[1] := swap_memory;
+    fill_half := 1 - fill_half;
+    read_half := 0;
+    flip_half(crossbar.half);
+    flip_half(relay.half);
+    flip_half(bank_input.half);
+    for b: bank_t do
+      for i: 0..QUEUE_LIMIT-1 do
+        if i < queue[b].count then
+          flip_half(queue[b].slot[i].half);
+        end;
+      end;
+      flip_half(map_stage[b].half);
+    end;
+    flip_half(request.half);
+    flip_half(bank_request.half);
+  end;
+
+  shift := read_tag;
+  if shift != 0 then
+    for l: lane_t do
+      lane_tag[l] := rotated(lane_tag[l], shift);
+    end;
+    rotate_tag(crossbar.tag, shift);
+    rotate_tag(relay.tag, shift);
+    rotate_tag(bank_input.tag, shift);
+    for b: bank_t do
+      for i: 0..QUEUE_LIMIT-1 do
+        if i < queue[b].count then
+          rotate_tag(queue[b].slot[i].tag, shift);
+        end;
+      end;
+    end;
+    for h: half_t do
+      rotate_tag(half_tag[h], shift);
+      for b: bank_t do
+        rotate_tag(memory[h][b].tag, shift);
+      end;
+    end;
+    rotate_tag(request.tag, shift);
+    rotate_tag(bank_request.tag, shift);
+    read_tag := 0;
+  end;
+
+  if bank_key(1) < bank_key(0) then
+    swap_banks();
+  end;
+end;
+
 startstate "reset"
 begin
   for b: bank_t do
@@ -140,6 +360,7 @@ begin
   end;
   stall := 0;
   clear_stage(crossbar);
+  clear_stage(relay);
   clear_stage(bank_input);
   for h: half_t do
     for b: bank_t do
@@ -160,12 +381,14 @@ begin
 end;
 
 -- One clock edge. Inputs: whether each of the two head tokens is present, each token's writes
--- per bank (any pattern of up to two), and the reader's operation (0 none, 1 row read, 2 release).
+-- per bank (any pattern of up to two), and whether the reader releases. A reader that does not
+-- release reads a row in every cycle its half is in READ: a read changes nothing but the request
+-- stages, so checking every cycle's read covers every choice of reads.
 ruleset valid_a: boolean; valid_b: boolean;
         a0: writes_t; a1: writes_t; b0: writes_t; b1: writes_t;
-        operation: 0..2 do
+        release: boolean do
 rule "clock edge"
-  a0 + a1 <= 2 & b0 + b1 <= 2 & (operation = 0 | state[read_half] = READ)
+  a0 + a1 <= 2 & b0 + b1 <= 2 & (release -> state[read_half] = READ)
   & (valid_b -> valid_a) & (!valid_a -> a0 + a1 = 0) & (!valid_b -> b0 + b1 = 0)
 ==>
 var
@@ -223,7 +446,7 @@ begin
   finish := (accept_a & a_last) | (accept_b & b_last);
 
   -- cycles without progress while a token waits and the reader releases at once
-  if valid_a & !accept_a & (state[read_half] = READ -> operation = 2) then
+  if valid_a & !accept_a & (state[read_half] = READ -> release) then
     assert stall + 1 < STALL_LIMIT "lanes stall with a releasing reader";
     stall := stall + 1;
   else
@@ -305,8 +528,9 @@ begin
     assert queue[b].count <= DEPTH "write queue overflow";
   end;
 
-  -- crossbar register to bank input register, rank decision to crossbar register
-  bank_input := crossbar;
+  -- relay to bank input register, crossbar register to relay, rank decision to crossbar register
+  bank_input := relay;
+  relay := crossbar;
   clear_stage(next_crossbar);
   if accept_a & exists b: bank_t do write_a[b] > 0 | (accept_b & write_b[b] > 0) end then
     next_crossbar.half := fill_half;
@@ -338,7 +562,7 @@ begin
   next_state := state;
   for h: half_t do
     if land_load[h] then
-      land_count[h] := occupancy_max + 1;
+      land_count[h] := occupancy_max + 2;
       land_load[h] := false;
     elsif state[h] = LAND then
       if land_count[h] = 0 then
@@ -375,15 +599,15 @@ begin
     land_load[fill_half] := true;
   end;
 
-  -- read port: the request register takes the reader's operation
+  -- read port: the request register takes the reader's request
   clear_request(next_request);
-  if operation = 1 then
+  if state[read_half] = READ & !release then
     assert half_tag[read_half] = read_tag "strips drain out of order";
     next_request.valid := true;
     next_request.release := false;
     next_request.half := read_half;
     next_request.tag := half_tag[read_half];
-  elsif operation = 2 then
+  elsif release then
     next_request.valid := true;
     next_request.release := true;
     next_request.half := read_half;
@@ -420,13 +644,16 @@ begin
     end;
     first_lane := 1 - first_lane;
   end;
+
+  normalize();
 end;
 endruleset;
 
--- The copy equals the queue two edges ahead
+-- The copy equals the queue three edges ahead
 invariant "occupancy copy is exact"
   forall b: bank_t do
-    occupancy[b] = after_edge(after_edge(queue[b].count, stage_count(bank_input, b)), stage_count(crossbar, b))
+    occupancy[b] = after_edge(after_edge(after_edge(queue[b].count, stage_count(bank_input, b)), stage_count(relay, b)),
+                              stage_count(crossbar, b))
   end;
 
 invariant "one half in FILL at most"
