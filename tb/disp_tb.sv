@@ -3,15 +3,16 @@
 // Top-level testbench of the dispatch permuter, checked at the ports
 module disp_tb;
 
-  // Design ports. The number of scan chains follows synthesis, so the scan
-  // inputs are tied off at any width and the outputs read through 64 bits.
+  // Design ports
+  localparam int SCAN_PORTS = 31;
+
   logic          clk;
   logic          rst_n;
   logic          reg_clk;
   logic          reg_rst_n;
   logic          scan_en;
   logic          test_mode;
-  logic [63:0]   scan_out;
+  logic [SCAN_PORTS-1:0] scan_out;
   logic          lane_valid [2];
   logic          lane_ready [2];
   logic          lane_route [2];
@@ -45,7 +46,7 @@ module disp_tb;
     .reg_rst_n     (reg_rst_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       ('0),
+    .scan_in       ({SCAN_PORTS{1'b0}}),
     .scan_out      (scan_out),
     .lane0_valid   (lane_valid[0]),
     .lane0_ready   (lane_ready[0]),
@@ -96,8 +97,23 @@ module disp_tb;
     localparam int ROWS = 64;
     localparam int CAPACITY_LIMIT = 128;
     localparam int COUNT_LIMIT = 'hFFFF;
-    localparam int READ_LATENCY = 6;
+    localparam int READ_LATENCY = 7;
     localparam int QUEUE_DEPTH = 5;
+
+    // Lane path: a strip beat taken at the port in cycle a can be ranked in
+    // cycle a + 2 at the earliest, and at most four words of a lane are on
+    // their way. A word ranked in cycle p returns its credit so that the port
+    // can take a beat in cycle p + 2.
+    localparam int LANE_PATH = 2;
+    localparam int LANE_ENTRIES = 4;
+    localparam int CREDIT_RETURN = 2;
+
+    // The half whose strip ended in cycle t with largest copy M is readable in t + 5 + M
+    localparam int LANDING_DELAY = 5;
+
+    // Each bank's part of a row read is looked for this many cycles either side of its due cycle
+    localparam int LATENCY_SEARCH = 3;
+    localparam int HISTORY = 16;
 
     // Minimum reset lengths, in cycles of each reset's own clock
     localparam int CORE_RESET_CYCLES = 6;
@@ -196,12 +212,19 @@ module disp_tb;
       logic        tolerant;
     } response_t;
 
+    // One bank's expected part of a row read
+    typedef struct packed {
+      logic [31:0]  accepted;
+      logic [2:0]   bank;
+      logic [255:0] data;
+    } probe_t;
+
     // Port values, mirrored by the module at every falling edge
     logic          rst_n;
     logic          reg_rst_n;
     logic          scan_en;
     logic          test_mode;
-    logic [63:0]   scan_out;
+    logic [SCAN_PORTS-1:0] scan_out;
     logic          lane_valid [2];
     logic          lane_ready [2];
     logic          lane_route [2];
@@ -307,6 +330,7 @@ module disp_tb;
     int  strip_ready_cycle [MAX_STRIPS];
     int  strip_release_cycle [MAX_STRIPS];
     int  strip_beat_cycle [MAX_STRIPS][TOKENS];
+    int  strip_take_cycle [MAX_STRIPS][TOKENS];
     int  inject_row [MAX_STRIPS][BANKS];
     bit  inject_map [MAX_STRIPS][BANKS];
     int  inject_outcome [MAX_STRIPS][BANKS];
@@ -336,6 +360,29 @@ module disp_tb;
     int        strips_landed;
     int        measured_latency;
     bit        latency_seen;
+
+    // Read latency of each bank, from the cycle in which its part of each row appears
+    probe_t        probes [$];
+    logic [2047:0] data_history [HISTORY];
+    bit            valid_history [HISTORY];
+    int            bank_probes [BANKS];
+    int            bank_latency_low [BANKS];
+    int            bank_latency_high [BANKS];
+
+    // Word audit of the strip being read: the slot (8 x row + bank) in which
+    // each assignment was seen, by ranking position and k-rank
+    int          audit_strip;
+    int          audit_slot [TOKENS][2];
+    bit          audit_row_read [ROWS];
+    bit          audit_table_read;
+    logic [7:0]  audit_table_dropped [EXPERTS];
+    int          audit_position [logic [63:0]];
+    int          strips_audited;
+
+    // Lane ports in every cycle, for the credit checks at the end of the run
+    bit  ready_log [2][$];
+    bit  valid_log [2][$];
+    int  lane_stalls [2];
 
     // Register model
     logic [31:0] model_register [64];
@@ -848,6 +895,7 @@ module disp_tb;
       strip_release_cycle[strip] = -1;
       for (int position = 0; position < TOKENS; position++) begin
         strip_beat_cycle[strip][position] = -1;
+        strip_take_cycle[strip][position] = -1;
       end
       apply_armed(strip);
       return strip;
@@ -1018,6 +1066,145 @@ module disp_tb;
       endcase
     endfunction
 
+    // ------------------------------------------------------------------
+    // Word audit: every assignment of a strip's 128 beats, as the lanes took
+    // them, is either in exactly one slot of its expert's segment or counted
+    // as dropped. Slots are told apart by their data, which is unique to each
+    // token and strip, so a word taken twice, skipped or left over from
+    // another strip shows even where the slot addresses happen to agree.
+
+    function void audit_begin(input int strip);
+      int block;
+      logic [255:0] data;
+      if (audit_strip == strip) begin
+        return;
+      end
+      audit_strip = strip;
+      block = strip_block[strip];
+      for (int position = 0; position < TOKENS; position++) begin
+        audit_slot[position][0] = -1;
+        audit_slot[position][1] = -1;
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        audit_row_read[row] = 0;
+      end
+      audit_table_read = 0;
+      audit_position.delete();
+      for (int position = 0; position < TOKENS; position++) begin
+        data = strip_data(block, strip_number[strip], position);
+        audit_position[data[63:0]] = position;
+      end
+    endfunction
+
+    function void audit_row(input int strip, input int row);
+      int block;
+      int position;
+      int krank;
+      int place;
+      logic [8:0] slot;
+      logic [255:0] data;
+      logic [24:0] entry;
+      audit_begin(strip);
+      block = strip_block[strip];
+      audit_row_read[row] = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        data = rd_data[256*bank +: 256];
+        entry = rd_map[25*bank +: 25];
+        slot = block_slot[block][row][bank];
+        place = BANKS * row + bank;
+
+        // A word with two flipped bits is counted where it was meant to be
+        if (inject_row[strip][bank] == row && inject_outcome[strip][bank] == OUTCOME_UNCORRECTABLE) begin
+          if (!slot[8]) begin
+            continue;
+          end
+          position = int'(slot[6:0]);
+          krank = int'(slot[7]);
+        end else if (data == 256'd0 && entry == 25'd0) begin
+          continue;
+        end else if (!audit_position.exists(data[63:0])) begin
+          fail($sformatf("strip %0d row %0d bank %0d holds a word that was not sent in that strip", strip, row, bank));
+          continue;
+        end else begin
+          position = audit_position[data[63:0]];
+          krank = int'(entry[7]);
+        end
+
+        if (audit_slot[position][krank] < 0) begin
+          audit_slot[position][krank] = place;
+        end else if (audit_slot[position][krank] != place) begin
+          fail($sformatf("strip %0d: token %0d (lane %0d beat %0d) k-rank %0d was written twice, in row %0d bank %0d and row %0d bank %0d",
+                         strip, position, position % 2, position / 2, krank,
+                         audit_slot[position][krank] / BANKS, audit_slot[position][krank] % BANKS, row, bank));
+        end
+      end
+    endfunction
+
+    function void audit_table(input int strip);
+      audit_begin(strip);
+      audit_table_read = 1;
+      for (int expert = 0; expert < EXPERTS; expert++) begin
+        audit_table_dropped[expert] = rd_data[32*expert + 8 +: 8];
+      end
+    endfunction
+
+    // At the release, once every used row of the strip has been read
+    function void audit_release(input int strip);
+      int block;
+      int expert;
+      int count [EXPERTS];
+      int seen [EXPERTS];
+      int dropped;
+      int first_row;
+      int rows;
+      int row;
+      block = strip_block[strip];
+      if (audit_strip != strip || strip_beats_taken[strip] != TOKENS) begin
+        return;
+      end
+      for (row = 0; row < block_used_rows[block]; row++) begin
+        if (!audit_row_read[row]) begin
+          return;
+        end
+      end
+
+      for (expert = 0; expert < EXPERTS; expert++) begin
+        count[expert] = 0;
+        seen[expert] = 0;
+      end
+      for (int position = 0; position < TOKENS; position++) begin
+        for (int krank = 0; krank < 2; krank++) begin
+          expert = krank == 0 ? int'(block_expert0[block][position]) : int'(block_expert1[block][position]);
+          if (krank == 1 && block_expert1[block][position] == block_expert0[block][position]) begin
+            if (audit_slot[position][krank] >= 0) begin
+              fail($sformatf("strip %0d: token %0d names expert %0d twice, and its second assignment was written", strip, position, expert));
+            end
+            continue;
+          end
+          count[expert]++;
+          if (audit_slot[position][krank] < 0) begin
+            continue;
+          end
+          seen[expert]++;
+          row = audit_slot[position][krank] / BANKS;
+          first_row = int'(block_table[block][expert][21:16]);
+          rows = int'(block_table[block][expert][26:22]);
+          if (row < first_row || row >= first_row + rows) begin
+            fail($sformatf("strip %0d: token %0d k-rank %0d of expert %0d was written in row %0d, outside the expert's rows %0d to %0d",
+                           strip, position, krank, expert, row, first_row, first_row + rows - 1));
+          end
+        end
+      end
+      for (expert = 0; expert < EXPERTS; expert++) begin
+        dropped = audit_table_read ? int'(audit_table_dropped[expert]) : int'(block_drops[block][expert]);
+        if (seen[expert] + dropped != count[expert]) begin
+          fail($sformatf("strip %0d expert %0d: the lanes took %0d assignments, %0d were read back and %0d counted as dropped",
+                         strip, expert, count[expert], seen[expert], dropped));
+        end
+      end
+      strips_audited++;
+    endfunction
+
     function void check_response(input response_t item);
       int strip;
       int block;
@@ -1078,6 +1265,7 @@ module disp_tb;
         end else if (any_corrected) begin
           model_add_ecc(0);
         end
+        audit_row(strip, row);
         rows_checked++;
         return;
       end
@@ -1102,17 +1290,22 @@ module disp_tb;
       if (rd_error) begin
         fail($sformatf("%s: rd_error is set", where));
       end
+      if (item.op == OP_TABLE) begin
+        audit_table(strip);
+      end else if (item.op == OP_RELEASE) begin
+        audit_release(strip);
+      end
     endfunction
 
     // ------------------------------------------------------------------
     // Landing model
 
-    // A strip token is at its lane head in the cycle after its transfer, or
-    // after the lane's previous token has been taken
+    // A strip token reaches its lane head LANE_PATH cycles after its transfer,
+    // or in the cycle after the lane's previous token has been taken
     function int head_cycle(input int strip, input int position, input int lane_gone [2]);
-      int transfer;
-      transfer = strip_beat_cycle[strip][position];
-      return (transfer > lane_gone[position % 2] ? transfer : lane_gone[position % 2]) + 1;
+      int earliest;
+      earliest = strip_beat_cycle[strip][position] + LANE_PATH;
+      return earliest > lane_gone[position % 2] + 1 ? earliest : lane_gone[position % 2] + 1;
     endfunction
 
     function bit queues_fit(input int copy [BANKS], input int need [BANKS]);
@@ -1127,7 +1320,7 @@ module disp_tb;
     // Replays the rank and accept rules on the beats as the lanes took them,
     // from a core reset on, and checks that each half becomes readable in the
     // cycle that the landing rule gives: the largest occupancy copy M after the
-    // strip's last token, taken in cycle t, makes rd_req_ready rise in t + 4 + M,
+    // strip's last token, taken in cycle t, makes rd_req_ready rise in t + 5 + M,
     // or in the cycle after the previous half's release. A strip waits at its
     // start for the release of the half two strips back.
     function void check_landing(input int first_strip, input int end_strip);
@@ -1142,9 +1335,11 @@ module disp_tb;
       int block;
       int largest;
       int due;
+      int replayed;
       bit pair;
       logic [8:0] slot;
 
+      replayed = first_strip;
       lane_gone[0] = -1;
       lane_gone[1] = -1;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -1214,20 +1409,22 @@ module disp_tb;
           end
           copy_cycle = decision + 1;
           lane_gone[position % 2] = decision;
+          strip_take_cycle[strip][position] = decision;
           if (pair) begin
             lane_gone[(position + 1) % 2] = decision;
+            strip_take_cycle[strip][position + 1] = decision;
           end
           last_taken = decision;
           position += pair ? 2 : 1;
           decision++;
         end
 
-        // Readable from t + 4 + M, in read order
+        // Readable from t + 5 + M, in read order
         largest = 0;
         for (int bank = 0; bank < BANKS; bank++) begin
           largest = copy[bank] > largest ? copy[bank] : largest;
         end
-        due = last_taken + 4 + largest;
+        due = last_taken + LANDING_DELAY + largest;
         if (strip > first_strip && strip_release_cycle[strip - 1] + 1 > due) begin
           due = strip_release_cycle[strip - 1] + 1;
         end
@@ -1236,6 +1433,87 @@ module disp_tb;
                          strip, block, strip_number[strip], strip_ready_cycle[strip], due, last_taken, largest));
         end
         strips_landed++;
+        replayed = strip + 1;
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        check_lane_credits(lane, first_strip, replayed);
+      end
+    endfunction
+
+    // Credits of one lane, on the words as the replay ranked them. A word is
+    // on its way from the edge that takes it at the port until CREDIT_RETURN
+    // edges after the one that ranks it, and the port takes a strip beat only
+    // while fewer than LANE_ENTRIES words are on their way. From the cycle
+    // after a lane's first beat of a strip to the cycle of its last, ready
+    // must be high exactly when that holds after the previous edge. So the
+    // lane runs at one beat a cycle and may stall in cycle x only where the
+    // rank unit held one of its words in cycle x - 2 and did not take it.
+    function void check_lane_credits(input int lane, input int first_strip, input int end_strip);
+      int accepted [$];
+      int taken [$];
+      int words;
+      int strips;
+      int first;
+      int last;
+      int accepted_before;
+      int taken_before;
+      int held_before;
+      int in_flight;
+      bit credit;
+      bit refused;
+
+      for (int strip = first_strip; strip < end_strip; strip++) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          accepted.push_back(strip_beat_cycle[strip][2 * beat + lane]);
+          taken.push_back(strip_take_cycle[strip][2 * beat + lane]);
+        end
+      end
+      words = accepted.size();
+      strips = end_strip - first_strip;
+
+      // No beat while every place is taken
+      for (int word = LANE_ENTRIES; word < words; word++) begin
+        if (accepted[word] < taken[word - LANE_ENTRIES] + CREDIT_RETURN) begin
+          fail($sformatf("lane%0d took beat %0d of strip %0d in cycle %0d with %0d words on their way (the word %0d before it was ranked in cycle %0d)",
+                         lane, word % BEATS, first_strip + word / BEATS, accepted[word], LANE_ENTRIES, LANE_ENTRIES, taken[word - LANE_ENTRIES]));
+        end
+      end
+
+      // Ready within each strip
+      accepted_before = 0;
+      taken_before = 0;
+      held_before = 0;
+      for (int strip = 0; strip < strips; strip++) begin
+        first = accepted[BEATS * strip] + 1;
+        last = accepted[BEATS * strip + BEATS - 1];
+        for (int x = first; x <= last && x < ready_log[lane].size(); x++) begin
+          while (accepted_before < words && accepted[accepted_before] <= x - 1) begin
+            accepted_before++;
+          end
+          while (taken_before < words && taken[taken_before] <= x - CREDIT_RETURN) begin
+            taken_before++;
+          end
+          while (held_before < words && accepted[held_before] <= x - CREDIT_RETURN - LANE_PATH) begin
+            held_before++;
+          end
+          in_flight = accepted_before - taken_before;
+          credit = in_flight < LANE_ENTRIES;
+          refused = held_before > taken_before;
+          if (ready_log[lane][x] != credit) begin
+            fail($sformatf("lane%0d_ready is %0d in cycle %0d of strip %0d, the credit loop gives %0d with %0d words on their way",
+                           lane, ready_log[lane][x], x, first_strip + strip, credit, in_flight));
+          end
+          if (!ready_log[lane][x]) begin
+            if (valid_log[lane][x]) begin
+              lane_stalls[lane]++;
+            end
+            if (!refused) begin
+              fail($sformatf("lane%0d_ready is low in cycle %0d of strip %0d, but the rank unit took every word of the lane that it held in cycle %0d",
+                             lane, x, first_strip + strip, x - CREDIT_RETURN));
+            end
+          end
+        end
       end
     endfunction
 
@@ -1259,6 +1537,8 @@ module disp_tb;
       for (int index = 0; index < expected.size(); index++) begin
         expected[index].tolerant = 1'b1;
       end
+      probes.delete();
+      audit_strip = -1;
       for (int address = 0; address < 64; address++) begin
         model_before_reset[address] = model_register[address];
       end
@@ -1405,6 +1685,9 @@ module disp_tb;
         item.strip = 16'(read_strip);
         item.tolerant = read_strip >= strips_pushed;
         expected.push_back(item);
+        if (read_request.op == OP_ROW && !item.tolerant) begin
+          add_probes(read_strip, int'(read_request.row));
+        end
         if (read_request.op == OP_RELEASE) begin
           if (read_strip < strips_pushed) begin
             strip_release_cycle[read_strip] = cycle;
@@ -1415,6 +1698,76 @@ module disp_tb;
         read_accept_cycle = cycle;
         last_progress_cycle = cycle;
       end
+    endfunction
+
+    // Each bank's part of a written slot, expected READ_LATENCY cycles after the request
+    function void add_probes(input int strip, input int row);
+      int block;
+      logic [8:0] slot;
+      probe_t probe;
+      block = strip_block[strip];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        slot = block_slot[block][row][bank];
+        if (!slot[8] || inject_row[strip][bank] == row) begin
+          continue;
+        end
+        probe.accepted = 32'(cycle);
+        probe.bank = 3'(bank);
+        probe.data = strip_data(block, strip_number[strip], int'(slot[6:0]));
+        probes.push_back(probe);
+      end
+    endfunction
+
+    // A bank's part found in another cycle near the due one gives that bank's
+    // latency. The response check reports a part that is not found at all.
+    function void probe_step();
+      probe_t probe;
+      int latency;
+      int bank;
+      int index;
+      while (probes.size() > 0 && int'(probes[0].accepted) + READ_LATENCY + LATENCY_SEARCH <= cycle) begin
+        probe = probes.pop_front();
+        latency = -1;
+        for (int offset = READ_LATENCY - LATENCY_SEARCH; offset <= READ_LATENCY + LATENCY_SEARCH; offset++) begin
+          index = (int'(probe.accepted) + offset) % HISTORY;
+          if (valid_history[index] && data_history[index][256*int'(probe.bank) +: 256] == probe.data) begin
+            if (latency < 0 || offset == READ_LATENCY) begin
+              latency = offset;
+            end
+          end
+        end
+        if (latency < 0) begin
+          continue;
+        end
+        bank = int'(probe.bank);
+        if (bank_probes[bank] == 0 || latency < bank_latency_low[bank]) begin
+          bank_latency_low[bank] = latency;
+        end
+        if (bank_probes[bank] == 0 || latency > bank_latency_high[bank]) begin
+          bank_latency_high[bank] = latency;
+        end
+        bank_probes[bank]++;
+        if (latency != READ_LATENCY) begin
+          fail($sformatf("bank %0d answered the row read of cycle %0d after %0d cycles, not %0d", bank, probe.accepted, latency, READ_LATENCY));
+        end
+      end
+    endfunction
+
+    // Latency common to every bank, as the figure gives it
+    function int bank_latency();
+      int latency;
+      latency = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_probes[bank] == 0) begin
+          fail($sformatf("no row read showed bank %0d's latency", bank));
+          continue;
+        end
+        if (bank_latency_low[bank] != bank_latency_high[bank] || (latency > 0 && bank_latency_high[bank] != latency)) begin
+          fail($sformatf("bank %0d answered after %0d to %0d cycles, other banks after %0d", bank, bank_latency_low[bank], bank_latency_high[bank], latency));
+        end
+        latency = bank_latency_high[bank] > latency ? bank_latency_high[bank] : latency;
+      end
+      return latency;
     endfunction
 
     function void response_step();
@@ -1482,10 +1835,18 @@ module disp_tb;
 
       // Scan outputs are held at 0 in func mode
       if (cycle >= CORE_QUIET_FROM) begin
-        if (scan_out != 64'd0) begin
+        if (scan_out != '0) begin
           fail($sformatf("scan_out is %h with scan_en low", scan_out));
         end
       end
+
+      // Port history
+      for (int lane = 0; lane < 2; lane++) begin
+        ready_log[lane].push_back(lane_ready[lane]);
+      end
+      data_history[cycle % HISTORY] = rd_data;
+      valid_history[cycle % HISTORY] = rd_valid;
+      probe_step();
 
       // Responses first, then this cycle's transfers
       if (cycle >= CORE_QUIET_FROM) begin
@@ -1493,6 +1854,7 @@ module disp_tb;
       end
       for (int lane = 0; lane < 2; lane++) begin
         lane_step(lane, reset_now);
+        valid_log[lane].push_back(lane_valid[lane]);
       end
       read_step(reset_now);
 
@@ -1946,6 +2308,7 @@ module disp_tb;
       int first;
       int last;
       int total;
+      int latency;
       read_mode = READ_ALL;
       for (int index = 0; index < 4; index++) begin
         block = new_block();
@@ -1971,7 +2334,16 @@ module disp_tb;
         total += last - first;
       end
       $display("FIGURE strip_cycles %0.2f", real'(total) / 32.0);
-      $display("FIGURE read_latency %0d", measured_latency);
+
+      // Rows by bank, tables and releases alike
+      latency = bank_latency();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        $display("bank %0d: read latency %0d over %0d slots", bank, bank_latency_high[bank], bank_probes[bank]);
+      end
+      if (measured_latency != latency) begin
+        fail($sformatf("the first response came %0d cycles after its request, the banks' rows after %0d", measured_latency, latency));
+      end
+      $display("FIGURE read_latency %0d", latency);
     endtask
 
     task run_idle();
@@ -2006,7 +2378,7 @@ module disp_tb;
       // so that each strip ends on pairs of lane 1 beat i with lane 0 beat i + 1
       // and the accept rule runs on the copies of that order. No bank takes more
       // than two writes in four cycles, so the landing check expects each half to
-      // be readable 7 cycles after lane 1's last beat.
+      // be readable 9 cycles after lane 1's last beat.
       shifted = new_block();
       for (int position = 0; position < TOKENS; position++) begin
         set_pair(shifted, position, int'(block_expert0[paired][position]), int'(block_expert1[paired][position]));
@@ -3028,8 +3400,9 @@ module disp_tb;
       for (int segment = 0; segment < reset_segment.size(); segment++) begin
         check_landing(reset_segment[segment], segment + 1 < reset_segment.size() ? reset_segment[segment + 1] : strips_pushed);
       end
-      $display("run %s: %0d strips sent, %0d responses checked (%0d rows), %0d landings checked, %0d register transfers, %0d cycles",
-               test_name, strips_pushed, responses_checked, rows_checked, strips_landed, register_transfers, cycle);
+      $display("run %s: %0d strips sent, %0d responses checked (%0d rows), %0d landings checked, %0d strips audited, %0d register transfers, %0d cycles",
+               test_name, strips_pushed, responses_checked, rows_checked, strips_landed, strips_audited, register_transfers, cycle);
+      $display("lane stalls inside strips: lane0 %0d, lane1 %0d cycles, each after a word held at the rank unit", lane_stalls[0], lane_stalls[1]);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -3110,6 +3483,25 @@ module disp_tb;
       rows_checked = 0;
       measured_latency = 0;
       latency_seen = 0;
+      probes.delete();
+      for (int index = 0; index < HISTORY; index++) begin
+        data_history[index] = 0;
+        valid_history[index] = 0;
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_probes[bank] = 0;
+        bank_latency_low[bank] = 0;
+        bank_latency_high[bank] = 0;
+      end
+      audit_strip = -1;
+      strips_audited = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        ready_log[lane].delete();
+        valid_log[lane].delete();
+        ready_log[lane].push_back(1'b0);
+        valid_log[lane].push_back(1'b0);
+        lane_stalls[lane] = 0;
+      end
 
       master_state = MASTER_IDLE;
       command_pending = 0;

@@ -3,7 +3,7 @@
 // Four-state power-up of disp_top: both resets low from an unknown state, then released
 module fourstate_tb;
 
-  parameter int SCAN_HIGH = 24;
+  parameter int SCAN_HIGH = 30;
 
   localparam realtime CLOCK_HALF = 0.444ns;
   localparam realtime REGISTER_CLOCK_HALF = 2.0ns;
