@@ -16,6 +16,7 @@
   "rtl/disp_reset_sync.sv",
   "rtl/disp_reset_pipeline.sv",
   "rtl/disp_saturating_counter.sv",
+  "rtl/disp_lane_port.sv",
   "rtl/disp_lane.sv",
   "rtl/disp_lane_phase.sv",
   "rtl/disp_route_store.sv",
@@ -25,6 +26,8 @@
   "rtl/disp_rank.sv",
   "rtl/disp_half_control.sv",
   "rtl/disp_crossbar.sv",
+  "rtl/disp_write_relay.sv",
+  "rtl/disp_read_relay.sv",
   "rtl/disp_read_control.sv",
   "rtl/disp_reg_bridge.sv",
   "rtl/disp_registers.sv",

@@ -97,6 +97,15 @@ module disp_top
   logic [1:0][EXPERT_BITS-1:0]         route_expert1;
   logic [1:0][GATE_BITS-1:0]           route_gate0;
   logic [1:0][GATE_BITS-1:0]           route_gate1;
+  logic [1:0]                          port_valid;
+  logic [1:0]                          port_last;
+  logic [1:0][TOKEN_BITS-1:0]          port_token;
+  logic [1:0][DATA_BITS-1:0]           port_data;
+  logic [1:0][EXPERT_BITS-1:0]         port_expert0;
+  logic [1:0][EXPERT_BITS-1:0]         port_expert1;
+  logic [1:0][GATE_BITS-1:0]           port_gate0;
+  logic [1:0][GATE_BITS-1:0]           port_gate1;
+  logic [1:0]                          lane_credit;
   logic [1:0]                          lane_pop;
   logic [1:0]                          head_valid;
   logic [1:0]                          head_last;
@@ -147,8 +156,12 @@ module disp_top
   logic                                read_first;
   logic                                read_table;
   logic [1:0][1:0]                     half_state;
-  logic [BUSES*BUS_BITS-1:0]           wr_bus;
-  logic                                wr_half;
+  logic [BUSES*BUS_BITS-1:0]           crossbar_bus;
+  logic                                crossbar_half;
+  logic [BUSES*BUS_BITS-1:0]           west_bus;
+  logic                                west_half;
+  logic [BUSES*BUS_BITS-1:0]           east_bus;
+  logic                                east_half;
 
   // Read path and banks
   logic                                rq_valid;
@@ -159,6 +172,10 @@ module disp_top
   logic [BANKS-1:0][MAP_BITS-1:0]      rs_map;
   logic [BANKS-1:0]                    rs_corrected;
   logic [BANKS-1:0]                    rs_uncorrected;
+  logic [BANKS-1:0][DATA_BITS-1:0]     relay_data;
+  logic [BANKS-1:0][MAP_BITS-1:0]      relay_map;
+  logic [BANKS-1:0]                    relay_corrected;
+  logic [BANKS-1:0]                    relay_uncorrected;
   logic [BANKS-1:0]                    bank_overflow;
   logic [BANKS-1:0][1:0]               bank_scan_out;
   logic                                ecc_corrected;
@@ -236,7 +253,7 @@ module disp_top
     .protocol_events (protocol_events)
   );
 
-  // Per lane: routing store, input buffer, histogram
+  // Per lane: route store, port register, lane buffer, histogram
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     disp_route_store u_route_store (
       .clk          (clk),
@@ -254,9 +271,9 @@ module disp_top
       .head_gate1   (route_gate1[lane])
     );
 
-    disp_lane u_lane (
+    disp_lane_port u_lane_port (
       .clk           (clk),
-      .rst_n         (core_rst_n[RST_LANE + lane]),
+      .rst_n         (core_rst_n[RST_ROUTE_STORE + lane]),
       .early_rst_n   (early_rst_n),
       .scan_en       (scan_en),
       .ready         (lane_ready[lane]),
@@ -270,16 +287,42 @@ module disp_top
       .route_gate1   (route_gate1[lane]),
       .next_routing  (next_routing[lane]),
       .next_strip    (next_strip[lane]),
-      .pop           (lane_pop[lane]),
-      .head_valid    (head_valid[lane]),
-      .head_last     (head_last[lane]),
-      .head_select0  (head_select0[lane]),
-      .head_select1  (head_select1[lane]),
-      .head_token    (head_token[lane]),
-      .head_gate0    (head_gate0[lane]),
-      .head_gate1    (head_gate1[lane]),
-      .head_data     (head_data[lane]),
+      .credit        (lane_credit[lane]),
+      .word_valid    (port_valid[lane]),
+      .word_last     (port_last[lane]),
+      .word_token    (port_token[lane]),
+      .word_data     (port_data[lane]),
+      .word_expert0  (port_expert0[lane]),
+      .word_expert1  (port_expert1[lane]),
+      .word_gate0    (port_gate0[lane]),
+      .word_gate1    (port_gate1[lane]),
       .empty         (lane_empty[lane])
+    );
+
+    // The lane buffer stands at the centre, so it takes its reset from the
+    // lane's own register there and the port shares the route store's
+    disp_lane u_lane (
+      .clk          (clk),
+      .rst_n        (core_rst_n[RST_LANE + lane]),
+      .scan_en      (scan_en),
+      .write        (port_valid[lane]),
+      .last         (port_last[lane]),
+      .token        (port_token[lane]),
+      .data         (port_data[lane]),
+      .expert0      (port_expert0[lane]),
+      .expert1      (port_expert1[lane]),
+      .gate0        (port_gate0[lane]),
+      .gate1        (port_gate1[lane]),
+      .pop          (lane_pop[lane]),
+      .head_valid   (head_valid[lane]),
+      .head_last    (head_last[lane]),
+      .head_select0 (head_select0[lane]),
+      .head_select1 (head_select1[lane]),
+      .head_token   (head_token[lane]),
+      .head_gate0   (head_gate0[lane]),
+      .head_gate1   (head_gate1[lane]),
+      .head_data    (head_data[lane]),
+      .credit       (lane_credit[lane])
     );
 
     disp_histogram u_histogram (
@@ -404,8 +447,29 @@ module disp_top
     .write_bank  (write_bank),
     .write_row   (write_row),
     .fill_half   (fill_half),
-    .wr_bus      (wr_bus),
-    .wr_half     (wr_half)
+    .wr_bus      (crossbar_bus),
+    .wr_half     (crossbar_half)
+  );
+
+  // Write relays, west for banks 0 to 3 and east for banks 4 to 7
+  disp_write_relay u_write_relay_west (
+    .clk           (clk),
+    .rst_n         (core_rst_n[RST_CROSSBAR]),
+    .scan_en       (scan_en),
+    .crossbar_bus  (crossbar_bus),
+    .crossbar_half (crossbar_half),
+    .wr_bus        (west_bus),
+    .wr_half       (west_half)
+  );
+
+  disp_write_relay u_write_relay_east (
+    .clk           (clk),
+    .rst_n         (core_rst_n[RST_CROSSBAR]),
+    .scan_en       (scan_en),
+    .crossbar_bus  (crossbar_bus),
+    .crossbar_half (crossbar_half),
+    .wr_bus        (east_bus),
+    .wr_half       (east_half)
   );
 
   // Read port
@@ -428,10 +492,10 @@ module disp_top
     .bank_request_release (rq_release),
     .bank_request_half    (rq_half),
     .bank_request_row     (rq_row),
-    .bank_data            (rs_data),
-    .bank_map             (rs_map),
-    .bank_corrected       (rs_corrected),
-    .bank_uncorrected     (rs_uncorrected),
+    .bank_data            (relay_data),
+    .bank_map             (relay_map),
+    .bank_corrected       (relay_corrected),
+    .bank_uncorrected     (relay_uncorrected),
     .table_parity         (table_parity),
     .table_word           (table_word),
     .response_valid       (rd_valid),
@@ -452,8 +516,8 @@ module disp_top
     .scan_in        (scan_in[1:0]),
     .scan_out       (bank_scan_out[0]),
     .bank_id        (3'd0),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -477,8 +541,8 @@ module disp_top
     .scan_in        (scan_in[3:2]),
     .scan_out       (bank_scan_out[1]),
     .bank_id        (3'd1),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -502,8 +566,8 @@ module disp_top
     .scan_in        (scan_in[5:4]),
     .scan_out       (bank_scan_out[2]),
     .bank_id        (3'd2),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -527,8 +591,8 @@ module disp_top
     .scan_in        (scan_in[7:6]),
     .scan_out       (bank_scan_out[3]),
     .bank_id        (3'd3),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (west_bus),
+    .wr_half        (west_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -552,8 +616,8 @@ module disp_top
     .scan_in        (scan_in[9:8]),
     .scan_out       (bank_scan_out[4]),
     .bank_id        (3'd4),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -577,8 +641,8 @@ module disp_top
     .scan_in        (scan_in[11:10]),
     .scan_out       (bank_scan_out[5]),
     .bank_id        (3'd5),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -602,8 +666,8 @@ module disp_top
     .scan_in        (scan_in[13:12]),
     .scan_out       (bank_scan_out[6]),
     .bank_id        (3'd6),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -627,8 +691,8 @@ module disp_top
     .scan_in        (scan_in[15:14]),
     .scan_out       (bank_scan_out[7]),
     .bank_id        (3'd7),
-    .wr_bus         (wr_bus),
-    .wr_half        (wr_half),
+    .wr_bus         (east_bus),
+    .wr_half        (east_half),
     .rq_valid       (rq_valid),
     .rq_release     (rq_release),
     .rq_half        (rq_half),
@@ -644,6 +708,24 @@ module disp_top
     .rs_uncorrected (rs_uncorrected[7]),
     .overflow       (bank_overflow[7])
   );
+
+  // Read relays, one on each bank's return
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_relay
+    disp_read_relay u_read_relay (
+      .clk               (clk),
+      .rst_n             (core_rst_n[RST_READ_CONTROL]),
+      .scan_en           (scan_en),
+      .request_valid     (rq_valid),
+      .bank_data         (rs_data[bank]),
+      .bank_map          (rs_map[bank]),
+      .bank_corrected    (rs_corrected[bank]),
+      .bank_uncorrected  (rs_uncorrected[bank]),
+      .relay_data        (relay_data[bank]),
+      .relay_map         (relay_map[bank]),
+      .relay_corrected   (relay_corrected[bank]),
+      .relay_uncorrected (relay_uncorrected[bank])
+    );
+  end
 
   // Scan outputs held low outside shift; the top's own chains are stitched later
   assign scan_out[15:0] = bank_scan_out & {16{scan_en}};

@@ -21,6 +21,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   disp_saturating_counter.sv \
   disp_lane_phase.sv \
   disp_route_store.sv \
+  disp_lane_port.sv \
   disp_lane.sv \
   disp_histogram.sv \
   disp_segment_scan.sv \
@@ -28,6 +29,8 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
   disp_rank.sv \
   disp_half_control.sv \
   disp_crossbar.sv \
+  disp_write_relay.sv \
+  disp_read_relay.sv \
   disp_read_control.sv \
   disp_reg_bridge.sv \
   disp_registers.sv \
