@@ -114,6 +114,7 @@ module disp_tb;
     // Each bank's part of a row read is looked for this many cycles either side of its due cycle
     localparam int LATENCY_SEARCH = 3;
     localparam int HISTORY = 16;
+    localparam int NEVER = 32'h7FFF_FFFF;
 
     // Minimum reset lengths, in cycles of each reset's own clock
     localparam int CORE_RESET_CYCLES = 6;
@@ -1322,7 +1323,9 @@ module disp_tb;
     // cycle that the landing rule gives: the largest occupancy copy M after the
     // strip's last token, taken in cycle t, makes rd_req_ready rise in t + 5 + M,
     // or in the cycle after the previous half's release. A strip waits at its
-    // start for the release of the half two strips back.
+    // start for the release of the half two strips back. The first strip that
+    // did not land, cut short by a reset, a hang or the end of the run, still
+    // gives the ranks of the beats it has, for the lane checks.
     function void check_landing(input int first_strip, input int end_strip);
       int lane_gone [2];
       int copy [BANKS];
@@ -1336,6 +1339,7 @@ module disp_tb;
       int largest;
       int due;
       int replayed;
+      bit complete;
       bit pair;
       logic [8:0] slot;
 
@@ -1349,7 +1353,9 @@ module disp_tb;
       last_taken = -1;
 
       for (int strip = first_strip; strip < end_strip; strip++) begin
-        if (strip_beats_taken[strip] < TOKENS || strip_ready_cycle[strip] < 0) begin
+        complete = strip_beats_taken[strip] == TOKENS && strip_ready_cycle[strip] >= 0;
+        replayed = strip + 1;
+        if (strip >= first_strip + 2 && strip_release_cycle[strip - 2] < 0) begin
           break;
         end
 
@@ -1376,7 +1382,7 @@ module disp_tb;
 
         // Token A, then B with it when B is at its head and both fit
         position = 0;
-        while (position < TOKENS) begin
+        while (position < TOKENS && strip_beat_cycle[strip][position] >= 0) begin
           if (head_cycle(strip, position, lane_gone) > decision) begin
             decision = head_cycle(strip, position, lane_gone);
           end
@@ -1392,7 +1398,7 @@ module disp_tb;
           end
 
           pair = 0;
-          if (position < TOKENS - 1 && head_cycle(strip, position + 1, lane_gone) <= decision) begin
+          if (position < TOKENS - 1 && strip_beat_cycle[strip][position + 1] >= 0 && head_cycle(strip, position + 1, lane_gone) <= decision) begin
             for (int bank = 0; bank < BANKS; bank++) begin
               need[bank] += writes[position + 1][bank];
             end
@@ -1419,6 +1425,10 @@ module disp_tb;
           decision++;
         end
 
+        if (!complete) begin
+          break;
+        end
+
         // Readable from t + 5 + M, in read order
         largest = 0;
         for (int bank = 0; bank < BANKS; bank++) begin
@@ -1433,7 +1443,6 @@ module disp_tb;
                          strip, block, strip_number[strip], strip_ready_cycle[strip], due, last_taken, largest));
         end
         strips_landed++;
-        replayed = strip + 1;
       end
 
       for (int lane = 0; lane < 2; lane++) begin
@@ -1452,10 +1461,12 @@ module disp_tb;
     function void check_lane_credits(input int lane, input int first_strip, input int end_strip);
       int accepted [$];
       int taken [$];
+      int word_strip [$];
+      int word_beat [$];
+      int window_first [MAX_STRIPS];
+      int window_last [MAX_STRIPS];
       int words;
       int strips;
-      int first;
-      int last;
       int accepted_before;
       int taken_before;
       int held_before;
@@ -1463,10 +1474,18 @@ module disp_tb;
       bit credit;
       bit refused;
 
+      // Words not ranked by the end of the replay are held for good
       for (int strip = first_strip; strip < end_strip; strip++) begin
-        for (int beat = 0; beat < BEATS; beat++) begin
+        window_first[strip - first_strip] = -1;
+        for (int beat = 0; beat < BEATS && strip_beat_cycle[strip][2 * beat + lane] >= 0; beat++) begin
+          if (beat == 0) begin
+            window_first[strip - first_strip] = strip_beat_cycle[strip][lane] + 1;
+          end
+          window_last[strip - first_strip] = strip_beat_cycle[strip][2 * beat + lane];
           accepted.push_back(strip_beat_cycle[strip][2 * beat + lane]);
-          taken.push_back(strip_take_cycle[strip][2 * beat + lane]);
+          taken.push_back(strip_take_cycle[strip][2 * beat + lane] >= 0 ? strip_take_cycle[strip][2 * beat + lane] : NEVER);
+          word_strip.push_back(strip);
+          word_beat.push_back(beat);
         end
       end
       words = accepted.size();
@@ -1476,7 +1495,7 @@ module disp_tb;
       for (int word = LANE_ENTRIES; word < words; word++) begin
         if (accepted[word] < taken[word - LANE_ENTRIES] + CREDIT_RETURN) begin
           fail($sformatf("lane%0d took beat %0d of strip %0d in cycle %0d with %0d words on their way (the word %0d before it was ranked in cycle %0d)",
-                         lane, word % BEATS, first_strip + word / BEATS, accepted[word], LANE_ENTRIES, LANE_ENTRIES, taken[word - LANE_ENTRIES]));
+                         lane, word_beat[word], word_strip[word], accepted[word], LANE_ENTRIES, LANE_ENTRIES, taken[word - LANE_ENTRIES]));
         end
       end
 
@@ -1485,9 +1504,10 @@ module disp_tb;
       taken_before = 0;
       held_before = 0;
       for (int strip = 0; strip < strips; strip++) begin
-        first = accepted[BEATS * strip] + 1;
-        last = accepted[BEATS * strip + BEATS - 1];
-        for (int x = first; x <= last && x < ready_log[lane].size(); x++) begin
+        if (window_first[strip] < 0) begin
+          continue;
+        end
+        for (int x = window_first[strip]; x <= window_last[strip] && x < ready_log[lane].size(); x++) begin
           while (accepted_before < words && accepted[accepted_before] <= x - 1) begin
             accepted_before++;
           end
@@ -2477,6 +2497,20 @@ module disp_tb;
         $display("strip %0d with four writes a cycle in one bank: %0d cycles", strip, span);
         if (span > BEATS + 4) begin
           fail($sformatf("strip %0d with four writes a cycle in one bank took %0d cycles, so a token pair with room was split", strip, span));
+        end
+      end
+
+      // In both blocks the reader is done with a half long before its refill,
+      // so each lane takes one beat a cycle. The one exception is lane 0 at a
+      // strip start: when the previous strip's last token is ranked alone, the
+      // new strip's first token waits a cycle, and lane 0 stalls once.
+      for (int index = 1; index < 8; index++) begin
+        strip = index < 4 ? block_first_strip[paired] + index : block_first_strip[lockstep] + index - 4;
+        for (int lane = 0; lane < 2; lane++) begin
+          span = strip_beat_cycle[strip][TOKENS - 2 + lane] - strip_beat_cycle[strip][lane] + 1;
+          if (span > BEATS + 1 - lane) begin
+            fail($sformatf("lane%0d took the 64 beats of strip %0d in %0d cycles, not one a cycle", lane, strip, span));
+          end
         end
       end
       check_counts();
