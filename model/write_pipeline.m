@@ -6,6 +6,8 @@ const
   BEATS: 2;
   TAGS: 3;
   QUEUE_LIMIT: DEPTH + 4;
+
+  -- Tight: a strip start that waits for the half two strips back stalls the lanes for 5 cycles
   STALL_LIMIT: 6;
 
 type
