@@ -59,10 +59,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_VIEWS)/disp_bank_typical.
 
 # Floorplan
 export BANK_CHANNEL = 10
-# The spine's height follows its busiest section, near x = 175 um, where
-# about 3,430 wires cross on half the tracks of M4 and M6 (18.2 a micron);
-# the specification derives it
-export SPINE_HEIGHT = 190
+# The spine's height follows its busiest section. Half the tracks of M4 and
+# M6 give 18.2 wires a micron; about 3,900 wires cross at x = 350 um once
+# the segment table's read word is counted beside the stages' buses
+# (design review R14), so the spine is 214 um; the specification derives it
+export SPINE_HEIGHT = 214
 export SPINE_END_MARGIN = 20
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl

@@ -2,7 +2,7 @@
 # Run as: TOP_ODB=placed.odb openroad -exit check_top_floorplan.tcl
 
 set channel_limit 10.0
-set spine_floor 188.0
+set spine_floor 213.0
 set pin_edge_reach 1.0
 set east_layers { M4 M6 }
 set signal_top_level 7
