@@ -221,6 +221,7 @@ proc stage_groups {} {
   }
   set width 20.0
   set collection_x [expr { $die_width - 2.0 - $width / 2 }]
+  set collection_west [expr { $die_width - 2.0 - $width }]
   lappend groups [list collection $flops \
     [list [expr { $die_width - 2.0 - $width }] [expr { $spine_low + 1.0 }] \
       [expr { $die_width - 2.0 }] [expr { $spine_high - 1.0 }]] y $keys]
@@ -234,7 +235,8 @@ proc stage_groups {} {
     set high [expr { $high + 1.0 }]
     set pins_x [stage_bank_pin_x $bank rs_data*]
     set x [expr { ($pins_x + $collection_x) / 2 }]
-    set width [expr { max(4.0, [stage_area $flops] / ($high - $low) / 0.35) }]
+    set width [expr { max(4.0, [stage_area $flops] / ($high - $low) / 0.3) }]
+    set x [expr { min($x, $collection_west - 1.0 - $width / 2) }]
     set keys {}
     foreach inst $flops {
       set key [expr { ($low + $high) / 2 }]
@@ -277,8 +279,16 @@ proc stage_groups {} {
     [list $crossbar_west [expr { $centre_y - $height / 2 }] \
       [expr { $die_width / 2 + $width / 2 }] [expr { $centre_y + $height / 2 }]] \
     x [lmap inst $flops { stage_plain_name $inst }]]
+  # The head registers stay free: they close the rank unit's loop, and the
+  # placer puts them beside its logic (in run T22 they stood in the array and
+  # the loop missed by 322 ps at placement)
   foreach lane { 0 1 } {
-    set flops [stage_flops "g_lane\[$lane\].u_lane."]
+    set flops {}
+    foreach inst [stage_flops "g_lane\[$lane\].u_lane."] {
+      if { [string first .u_lane.head_ [stage_plain_name $inst]] < 0 } {
+        lappend flops $inst
+      }
+    }
     set height 40.5
     set width [expr { [stage_area $flops] / $height / 0.3 }]
     if { $lane == 0 } {
