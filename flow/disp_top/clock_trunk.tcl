@@ -90,9 +90,18 @@ for { set column 0 } { $column < 4 } { incr column } {
 # builder's nets: it would give them a macro tree and match the registers to
 # their view's insertion delay with a chain of its own delay buffers.
 set column_step [expr { [lindex $columns 1] - [lindex $columns 0] }]
-proc sink_column { inst micron columns column_step } {
+# The spine's centre (lane buffers, rank unit, crossbar) lies on the border
+# of columns 1 and 2. Split between their trees, the rank unit's paths to the
+# crossbar had only the centre buffer in common, and OCV on about 550 ps of
+# tree on each side cost 100 ps (trial T22 after the tree). Every register
+# within CLOCK_CENTRE_REACH um of the centre hangs on column 1's tree; the
+# banks keep their own columns.
+proc sink_column { inst micron columns column_step centre_x } {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }]
+  if { ![[$inst getMaster] isBlock] && abs($x - $centre_x) < $::env(CLOCK_CENTRE_REACH) } {
+    return 1
+  }
   set column [expr { int(floor(($x - [lindex $columns 0]) / $column_step + 0.5)) }]
   return [expr { max(0, min(3, $column)) }]
 }
@@ -143,7 +152,7 @@ puts "clock_trunk: $bypassed clock gates bypassed, their registers join the regi
 set column_sinks [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  set column [sink_column $inst $micron $columns $column_step]
+  set column [sink_column $inst $micron $columns $column_step $centre_x]
   if { [[$inst getMaster] isBlock] } {
     set kind banks
   } elseif { [string match ICG* [[$inst getMaster] getName]] } {

@@ -22,6 +22,9 @@ export CLOCK_LEAF_SPAN = 30
 # Clock gate copies behind the leaf buffers of their trees, each driving the leaf's registers
 export CLOCK_LEAF_GATE = ICGx5_ASAP7_75t_R
 
+# Registers this near the spine's centre (um) share column 1's tree
+export CLOCK_CENTRE_REACH = 75
+
 # Buffer ahead of the ungated registers of a leaf that also drives gate copies
 export CLOCK_MIXED_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
 
