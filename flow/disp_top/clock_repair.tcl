@@ -39,21 +39,7 @@ set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 # select (rst_n & valid & op, over 2,000 registers) along a chain, and its
 # paths from core_rst_n failed by up to 517 ps on the global route (run T13)
 set_max_fanout $::env(DATA_FANOUT_LIMIT) [current_design]
-# Gain-based buffering (CLOCK_REPAIR_BUFFER_GAIN, unset or 0 for none) builds
-# each high-fanout net a tree. Without it, the fanout repair strung the
-# rank unit's reload flag over five 24-load BUFx2 stages in a row, 650 ps
-# at SS (trial T22 after the tree).
-if { [info exists ::env(CLOCK_REPAIR_BUFFER_GAIN)] && $::env(CLOCK_REPAIR_BUFFER_GAIN) > 0 } {
-  set repair_args [list -verbose -buffer_gain $::env(CLOCK_REPAIR_BUFFER_GAIN)]
-  foreach { name flag } { CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin } {
-    if { [info exists ::env($name)] } {
-      lappend repair_args $flag $::env($name)
-    }
-  }
-  repair_design {*}$repair_args
-} else {
-  repair_design_helper
-}
+repair_design_helper
 # Repeaters on long nets (DATA_WIRE_LENGTH in um, unset or 0 for none). The
 # write buses to the far banks ran through placement-sized buffers spaced by
 # the slew limit alone: in run T19 a BUFx4f drove 45.7 fF of routed bus with
