@@ -1,0 +1,115 @@
+Top, Revision 1 (trials T21-ck, T21-ck2, T22 and T23)
+======================================================
+
+Run T21's sign-off pointed at four causes in the design (the write buses, the read return, the
+clock depth and the placement-to-route correlation), and Revision 1 changed the design for each:
+lane buffers at the centre on credits, one write relay a spine half, one read relay a bank (read
+latency 7), the stage registers fixed in regions, the spine at 190 and then 214 um, fifteen top scan
+chains, and a clock tree with the gate copies at its leaves. The RTL, bench and models passed before
+these runs (bench 16/16, coverage 99.4% of lines, mutants 30/30 and 16/20, both protocol models).
+Every figure here is at SS with 5% OCV unless it says otherwise, and none is from a routed layout.
+
+Clock tree on T21's placement (trials T21-ck and T21-ck2)
+---------------------------------------------------------
+
+The trials rebuilt the tree and its balance on run T21's placed database with the new scripts
+(``/var/cache`` folders, outside make). T21 had each clock gate at the root of a tree of its own,
+and the balance delayed every group to the latest gated one. In the new tree the gated registers
+join their column's register tree and each gate is copied to every leaf that holds its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T21 (sign-off)
+     - T21-ck
+     - T21-ck2 (mixed leaves split)
+   * - register arrival, SS mean
+     - 955.4 ps
+     - 720.7 ps
+     - 712.2 ps
+   * - leaves, SS
+     -
+     - 699.6 to 755.0 ps
+     - 690.3 to 746.7 ps
+   * - leaves, FF
+     -
+     - 404.0 to 443.0 ps
+     - 400.4 to 439.0 ps
+   * - delay buffers
+     - about 1,600
+     - 592
+     - 494
+
+``clock_balance: leaves after slow mean 712.2 ps, 3032 leaves from 690.3 to 746.7 ps`` (T21-ck2).
+T21-ck's leaf report skipped the leaves that drive both a gate copy and ungated registers, where
+the ungated ones stand a copy's delay early (design review R15). In T21-ck2 such registers go behind
+a buffer of their own (156 leaves), and every leaf is counted. Both trials stopped after the balance
+when the session read the new constraints (31 scan ports) on T21's 26-port netlist, so they give no
+timing.
+
+Trial T22: first placement of Revision 1
+----------------------------------------
+
+T22 is ``make top-place`` of commit 540829a on the Revision 1 RTL before the fix of design review R13,
+with the spine at 190 um (die 601.1 x 368.0 um), then the tree and global route stages run outside
+make with the scripts of later commits (the stage regions had changed by then, so make would have
+placed it again).
+
+Placement. Global placement took 53 minutes (11 in T21): with the stage registers fixed, the
+timing-driven pass buffered 68,661 nets on longer wires (HPWL 2.46 against 1.66 m). The fixed lane
+buffer array held the head registers, and the rank loop missed by 322 ps after detailed placement::
+
+    g_lane[1].u_lane.head_select0[28]$_DFF_P_/D  805.84 1127.80 -321.96 (VIOLATED)
+
+Repair after placement took it to -26.1 ps (TNS -2.6 ns). The head registers are now left free
+beside the rank unit's logic (from T23). The floorplan check on T22 misses what changed after it was
+placed, as it should: ``MISS spine is 190.096 um high, floor 213.0`` and the lane port registers
+outside their new region 80 um east of the edge.
+
+Tree. Registers arrive at a mean of 739.9 ps at SS and 428.8 ps at FF (T21: 955.4 and 552.3), and the
+2,940 port registers stand from -17.4 to +35.4 ps of the mean at SS and -9.0 to +23.4 ps at FF,
+inside R6's 44.4 ps (T21: 127.7 ps). 580 delay buffers. After the tree's repair the worst path was
+the rank unit to the crossbar at -341.8 ps: the rank unit sat on column 2's tree and the crossbar on
+column 1's, with only the centre buffer in common, so OCV took 100 ps (launch at 790.3 ps, capture at
+687.9 ps), and the fanout repair strung the reload flag over five 24-load ``BUFx2`` stages (650 ps).
+Registers within 75 um of the centre now share column 1's tree (from T23). Gain buffering of that
+repair (trial T22-bg) stopped with ``EST-0104``, since ``-buffer_gain`` is deprecated here.
+
+Global route. 6 units of overflow after ten extra iterations (T21: 4 after 20), 38% of the
+resources used, 3,762 mm of wire. Before repair, setup -256.9 ps and TNS -238 ns (T21's global route:
+-377.4 ps, -840 ns). No write bus to a bank pin fails any more. The failing classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst ps
+     - cause
+   * - crossbar register
+     - 815
+     - -256.9
+     - rank unit and crossbar on two column trees (fixed in T23)
+   * - lane head registers, rank pointers
+     - 946
+     - -253.2
+     - the rank loop, head registers held in the array (fixed in T23)
+   * - read control, table word
+     - 292
+     - -202.8
+     - the table buffer chosen at the east end, the word fetched from the centre and brought back in one cycle
+   * - request broadcast to column 0
+     - 15
+     - -196.6
+     - 575 um from the east end's E0 register (design review R19)
+   * - half control
+     - 32
+     - -194.7
+     - the rank loop into the landing timers
+   * - gate copies' enables
+     - 519
+     - -164.6
+     - enables from the rank and lane logic
+
+The setup repair's first round took the global route to -145.5 ps (TNS -104 ns).

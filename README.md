@@ -9,57 +9,58 @@ expert engine reads one row group of 2,048 bits plus map per request. The design
 1.125 GHz (888 ps) as eight hardened copies of `disp_bank` around a top-level spine (`disp_top`), with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed bank partition](doc/images/disp_bank_final.png)
-
-The routed bank partition, 132.8 x 89.0 um, from run F4 (see runs/): the two data halves against the
-south edge with their pin edges facing a logic channel, the map beside them, and every signal pin on
-the north edge that faces the spine.
-
-**The design is not signed off.** The bank partition is signed off: its whole sign-off run on its
-ECO database ends SIGNOFF PASS (runs S6 to S11, figures in `runs/signoff.csv`). `make -j3 -k
-signoff` has rebuilt both levels from a clean checkout (commit 2e1f086, empty build folder, 5 h 1
-min) through GDS, hand-off views, each level's whole sign-off and the project's own checks
-(runs S11 and T21, runs/top_route.rst): the bank ends SIGNOFF PASS; the top ends SIGNOFF FAIL with
-25 checks passing, drc, routing, lvs and a static IR drop of 1.29% among them, timing, clocks and
-electrical open on the pending list (setup -467.1 ps at SS, hold -148.2 ps, port-register skew 127.7
-ps), and its record check failed only because the setup figure had moved from T19's (renewed since
-with `--record`). Since that run the global-route stage repairs setup and hold on the global route's
-parasitics (commits 75e86f4 and 8f04f11): on T21's global route it takes setup from -377.4 to
--237.5 ps and hold from -137.2 to -45.7 ps (trials T20-g3 and T20-gh, runs/top_global_route.rst),
-not yet detail-routed; `make` rebuilds the top from its tree stage. The open items are listed
-below and in `signoff/pending`.
-
 ![Routed top, run T21](doc/images/disp_top_route_t21.png)
 
-The routed top of run T21, the clean rebuild (die 601.1 x 328.1 um, see runs/top_route.rst): cells
-by unit from its final database, the eight banks above and below the spine.
+The last routed top, run T21 (the clean rebuild of commit 2e1f086, before Revision 1; die 601.1 x
+328.1 um, see runs/top_route.rst): cells by unit from its final database, the eight banks above and
+below the spine.
+
+**The design is not signed off.** The bank partition is signed off: its whole sign-off run ends
+SIGNOFF PASS on its ECO database, last in run S12 on the Revision 1 RTL and on views that carry its
+input pins' slew limit (figures in `runs/signoff.csv`). The top is not. Its last routed layout, run
+T21, ended SIGNOFF FAIL on timing, clocks and electrical (setup -467.1 ps at SS, hold -148.2 ps, port
+registers 127.7 ps from the mean), and those rows stand in `signoff/pending`.
+
+Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
+spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
+latency is now 7 cycles, the limit), the stage registers fixed in regions of the floorplan, a 214 um
+spine, fifteen top scan chains and a clock tree with the clock-gate copies at its leaves. Its RTL
+passes the bench (12 runs, with checks for the latency, the landing, the credit loop and every word),
+coverage, mutants and both protocol models. Its first placement reached the global route (trial T22,
+runs/top_revision1.rst): port registers within -17.4 to +35.4 ps of the mean at SS (limit 44.4 ps),
+clock insertion 740 ps against 955 ps, no write bus failing, and setup -120.2 ps after the global
+route's repair against T21's -237.5 ps. It is not detail-routed; the next full run (T23) carries the
+fixes that T22 pointed to.
 
 ## Targets and results
 
 | target | limit | measured | where |
 |---|---|---|---|
-| strip of 128 tokens, uniform top-2 routing | at most 80 cycles | 74.97 cycles | bench workload run, `bench_strip_cycles`, commit of this README |
-| read latency, request to data, every bank | at most 7 cycles | 6 cycles, equal for all banks | bench workload run, `bench_read_latency` |
+| strip of 128 tokens, uniform top-2 routing | at most 80 cycles | 75.22 cycles | bench workload run, `bench_strip_cycles` (Revision 1 RTL, bank run S12) |
+| read latency, request to data, every bank | at most 7 cycles | 7 cycles, equal for all banks and ops | bench, `bench_read_latency`, with a per-bank check |
 | pointer advance in one cycle | 2 | 2 (a strip on two experts takes 64 to 65 cycles) | bench same_expert run |
 | cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
-| cells of the top's own logic (estimate) | about 19,000 | 52,680 synthesized (see below) | top run T4 |
+| cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers | top trial T22 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off on the ECO database; top routed: -467.1 ps at sign-off, -452.1 ps flat (run T21, no repair after the tree); top at global route with setup repair: -237.5 ps (trial T20-g3) | bank runs S10 and S11, top runs T21 and T20-g3 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed: -148.2 ps at SS, -120.3 ps at FF (run T21, no hold repair); top at global route with hold buffers: -45.7 ps (trial T20-gh) | bank runs S10 and S11, top runs T21 and T20-gh |
-| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed: 127.7 / 114.4 / 105.2 ps; flat 144.9 ps at SS | bank run S2, top run T21 |
-| SLVT share | at most 28% | bank routed: 0.4% (90 of 25,279 cells); top routed: 3.2% (2,708 of 84,933 cells) | `scripts/slvt_share.tcl` on bank run S11, top run T21 |
-| idle standard-cell power | at most 15% of workload | routed top with the bank's ECO netlist: 14.6% (34.41 of 236.29 mW, clock tree included) | `scripts/idle_power.py` on run T21, runs/top_route.rst |
-| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% VDD, 1.29% VSS at sign-off | bank run S2, top runs T19 and T21 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass (drc, routing, lvs, ir, power among them); slack, clocks and electrical open; record failed on the moved setup figure, renewed since | top run T21 (inside `make signoff`) |
-| IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on bank run S11 and top run T21 |
-| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | bank run S6 (`--record`), again S10 and S11 (clean checkout) on the current RTL |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of commit 343f7fd (bank runs S9 and S10 too) |
-| coverage of lines and branches | 90% | passed | `signoff run ... --only coverage` |
+| partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at global route after repair: -120.2 ps (trial T22) | bank run S12, top runs T21 and T22 |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF | bank run S12, top run T21 |
+| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -17.4 to +35.4 ps at SS, -9.0 to +23.4 ps at FF (estimated parasitics) | bank run S2, top runs T21 and T22 |
+| SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
+| idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
+| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
+| IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass; slack, clocks and electrical open | top run T21 |
+| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank run S12 (`--record`) on the Revision 1 RTL |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 (four control survivors that no port shows, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the Revision 1 RTL |
+| coverage of lines and branches | 90% | 99.4% of lines, 98.9% of branches | `signoff run ... --only coverage` on the Revision 1 RTL |
 
-The top's own logic is about twice the plan's estimate. Its flops are set by the function: the
-stored routing of a block (5,376 flops, because every strip is ranked again from it), the 2,248-bit
-collection register at the east end, the two segment-table buffers, the four 290-bit crossbar words
-and the lane buffers. Nothing was added or left out to reach a size.
+The top's own logic is more than three times the first estimate, and the estimate was corrected to
+about 60,000 cells (the locked cells ceiling is 120,000). Its flops are set by the function: the
+stored routing of a block (5,376 flops, because every strip is ranked again from it), the 2,253-bit
+collection register at the east end, the read relays (2,264), the write relays (2,309), the four
+290-bit crossbar words, the lane buffers and the two segment-table buffers, 22,812 flops in all.
+Nothing was added or left out to reach a size.
 
 ## Using the repository
 
@@ -69,7 +70,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the bank through global placement with its floorplan checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bank through global placement with its floorplan checks, the top's floorplan with its check (banks, ports, spine, stage regions), and `signoff run --early` on both levels |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout, run T21) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
@@ -79,11 +80,14 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
 | `scripts/scan_shift.py ODB` | scan shift simulation through every chain of a placed database |
 | `scripts/slvt_share.tcl ODB` | SLVT share of a placed or routed database |
+| `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
+| `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
 
-`make ci` passed from a clean clone with an empty HOME at commit 8649bce (every check passed, the
-lock check being N/A outside the project's own workspace, 13 minutes); later commits change records
-and the README only. Each flow stage keeps a hash of its inputs and runs again only when their content changes. `build/` is
-where every result goes. It is never committed.
+`make ci` passed from a clean clone with an empty HOME at commit 3d72d7c (every check passed, the
+lock check being N/A outside the project's own workspace, 22 minutes with other runs beside it).
+Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
+only when their content changes, so a checkout at another path reuses the stages. `build/` is where
+every result goes. It is never committed.
 
 ## Documents
 
@@ -91,63 +95,59 @@ where every result goes. It is never committed.
   floorplan, power grid and budgets.
 - `doc/interface.rst`: every port and register, with the outcome wherever requests meet.
 - `doc/integration.rst`: partition budgets, pin order and hand-off views.
+- `doc/floorplan.rst`: the floorplan record of the last routed top (run T21), with the revision under way.
+- `doc/pins/`: the pin order of each level, generated from its final database.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## RTL freeze
 
-The RTL is frozen at commit bc5ee80 (2026-12-25, the ninth clk scan chain), the RTL that runs T18
-and T19 take from synthesis: bench 16/16, line and branch coverage over 90% (in CI), four-state
-reset simulation, mutants 30/30 and 18/20 caught. From here an RTL change needs a reason from a
-report, a review finding or a failing test, written in its commit message.
+The RTL was frozen at commit bc5ee80 (the RTL of runs T18 to T21). Every RTL change since then
+names its reason in its commit message: run T21's sign-off report for Revision 1's lanes, write
+relays and read relays (classes rank and lanes, write buses, read return), and design review R13 for
+the table read guard. On the Revision 1 RTL the bench passes 12 of 12 runs, coverage is 99.4% of lines
+and 98.9% of branches, mutants 30 of 30 and 16 of 20 are caught, the four-state reset simulation and
+both protocol models pass.
 
 ## What is closed and what is open
 
 Closed in this state:
 
-- specification, interface, review table and the reference model with its cases,
-- the protocol models (both pass, at the sizes that `doc/specification.rst` gives),
-- the full RTL at full size, the twelve bench runs (all pass), coverage and mutants in CI,
-- the top's placed timing (-4.2 ps in run T9; -38.4 ps in run T12, after the enable changes),
-- a clean detailed route of the full-size top, its GDS merged with the banks and its hand-off views
-  (runs T12 and T19; T19 on the frozen RTL, with drc, routing, lvs and IR passing at sign-off),
-- the bank partition from RTL to GDS and its ECO, with every sign-off check passing and its figures recorded,
-- `make -j3 -k signoff` from a clean checkout, end to end: both levels rebuilt to GDS and views, both
-  whole sign-off runs and every own check (runs S11 and T21, 5 h 1 min on 14 and 12 threads).
+- specification, interface, review table (R1 to R21) and the reference model with its cases,
+- the protocol models, the write pipeline model with the write relay (474,601 states, 91 s),
+- the full RTL of Revision 1 at full size, the twelve bench runs, coverage and mutants in CI,
+- the bank partition from RTL to GDS and its ECO, with every sign-off check passing (run S12),
+- `make -j3 -k signoff` from a clean checkout, end to end, on the design before Revision 1 (runs S11
+  and T21, 5 h 1 min): both levels to GDS and views, both whole sign-off runs and every own check,
+- the hand-off targets (`make handoff`, `make pin-order`), the integration notes and the floorplan
+  record, all built and written from runs S11 and T21; their figures move to the next routed run,
+- stage stamps by content, so that another checkout path reuses the stages.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last top sign-off):
 
-- the top's timing. The routed top of the clean rebuild (run T21, runs/top_route.rst) has no timing
-  repair after its tree: at sign-off setup is -467.1 ps at SS (7,819 endpoints, TNS -967 ns), the
-  rd_data outputs -434.5 ps, hold -148.2 ps at SS and -120.3 ps at FF (2,608 endpoints). The write
-  buses to the far banks lead. Setup repair now runs at the global route on the worst path with the
-  reconvergence pessimism removal off while it runs (134 s a pass with it, 14 s without), three
-  rounds with incremental routes, and hold repair puts delay buffers ahead of each failing pin
-  within its setup slack: on T21's global route setup -377.4 to -237.5 ps and hold -137.2 to -45.7
-  ps (trials T20-g3 and T20-gh), not yet detail-routed. More rounds did not pay (-286.6 ps after six,
-  trial T20-g6), and repair after the tree made the global route worse (trial T20-rp). Further steps:
-  route the repaired global route; shorter nets in the gated trees (the lanes' input hold is set by
-  one 22-load net whose far leaf sees 135 ps of wire delay at FF); a register stage on the write
-  buses; 459 hold endpoints (read control, crossbar) with no setup slack to give, which wait for the
-  skew between their registers to shrink;
-- the top's clock tree: port registers stand up to 127.7 ps from the mean at SS on T21 (R6 allows
-  44.4 ps, 291 of 3,597 over), and 376 of 16,171 clock pins exceed the 60 ps slew at TT;
-- electrical: 2,250 slew pins at SS on T21 (761.2 ps worst, logic nets of the spine) and one
-  capacitance pin (46.4 against 46.1 fF);
-- flat timing fails with the above (setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps at SS, T21);
-- a stage's input hash holds the absolute paths of the build folder's files, so a checkout at another
-  path (a git worktree) rebuilds every stage; a checkout at the same path reuses them;
-- RTL changes that the reports still point to, each to be made under the freeze rule above: the
-  leaf gate enables that come from logic (rank pointer loop, histograms, drop counters; 257
-  endpoints at T17's global route) and the read control's stage_table fanout (T18's classes).
+- the top's timing. T21 (before Revision 1): setup -467.1 ps at SS, rd_data outputs -434.5 ps, hold
+  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T22, not routed): setup
+  -256.9 ps before repair and -120.2 ps after three rounds; the write buses no longer fail. What
+  remained in T22 and is changed for the next run: the rank unit and the crossbar on two column trees
+  (now one), the lane buffers' head registers held in the fixed array (now free), the table word
+  brought from the centre and back in one cycle and the request broadcast to column 0 (RTL under
+  way: a table word register by the table and a west copy of the request register), and the half
+  control's release path (design review R16, open: moving the release to the E0 register shifts the
+  refill by one cycle at the ports);
+- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -17.4 to +35.4 ps at SS
+  and -9.0 to +23.4 ps at FF on estimated parasitics (trial T22), not yet on a routed layout;
+- electrical: 2,250 slew pins at SS in T21; the banks' views now carry their inputs' slew limit;
+- flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
+- the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
+- the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
+  have no region (design review R14).
 
 Passed on the routed T21 at its whole sign-off inside `make signoff`: size, placement, bench, design,
 equiv, structure, coverage, grid, crossings, gatesim, rtl, macros, mutants, power, parasitics,
 corners, lvs (traced, the kit has no LVS deck), ir (1.29%), drc, constrained, exceptions, sdc,
-routing, levels and goals; lock was N/A there, since the clean clone lies outside the project's
-workspace (in the workspace it compares and passes). The project's own checks on T21 and S11:
-four-state reset, scan shift through all 26 chains of the top (43,747 flops) and both of the bank,
-SLVT share 3.2% and 0.4%, idle power 14.6% and the IR split (1.71% of 3%) pass; flat timing fails.
+routing, levels and goals. The project's own checks on T21 and S11: four-state reset, scan shift
+through all chains, SLVT share 3.2% and 0.4%, idle power 14.6% and the IR split (1.71% of 3%) pass;
+flat timing fails.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
