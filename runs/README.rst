@@ -380,8 +380,26 @@ typical-only views and are estimates.
      -
      - 0 router violations; sign-off drc PASS
      - 14,456 um2 standard cells
+   * - T22
+     - top
+     - global route with repair (Revision 1, trial)
+     - -120.2
+     - -81,810
+     - -10.9
+     - 6
+     -
+     - 17,497 um2 standard cells after the tree
+   * - S12
+     - bank
+     - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)
+     - +3.3 at sign-off
+     -
+     - +7.8 at sign-off
+     -
+     - sign-off drc PASS
+     - 3,457.9 um2
 
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
 ``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
-``protocol_models.rst`` and ``bench_mutants.rst``.
+``top_revision1.rst`` (Revision 1: trials T21-ck, T22 and T23), ``protocol_models.rst`` and ``bench_mutants.rst``.

@@ -113,3 +113,37 @@ resources used, 3,762 mm of wire. Before repair, setup -256.9 ps and TNS -238 ns
      - enables from the rank and lane logic
 
 The setup repair's first round took the global route to -145.5 ps (TNS -104 ns).
+The second and third rounds took it to -121.9 and -120.2 ps (TNS -82 ns), where the rank unit's
+pointer loop leads (``u_rank.g_pointer[24].ring_state[4]``, -148.4 ps with the reconvergence
+pessimism removal off as the repair runs). Hold repair then put 6,411 delay buffers ahead of the
+failing pins (T20-gh on T21: 13,110) and left hold at -10.9 ps::
+
+    hold_insert: round 3, 6411 buffers so far
+    worst slack min -10.9
+    grt_setup_repair: 6411 hold buffers
+    worst slack max -120.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T21 (before Revision 1)
+     - T22
+   * - placed, after repair
+     - -4 to -111 ps (runs T12 to T20)
+     - -26.1 ps, TNS -2.6 ns
+   * - after the tree and its repair
+     - -354.5 ps (T20)
+     - -341.8 ps
+   * - global route, before repair
+     - -377.4 ps, TNS -840 ns
+     - -256.9 ps, TNS -238 ns
+   * - global route, after setup and hold repair
+     - -237.5 ps, hold -45.7 ps (T20-gh)
+     - -120.2 ps, TNS -82 ns, hold -10.9 ps
+   * - overflow
+     - 4
+     - 6
+
+T22 was not detail-routed: the setup at the global route is far from the -30 ps that a route should
+start from, and its RTL predates the fix of design review R13.
