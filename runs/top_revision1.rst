@@ -147,3 +147,42 @@ failing pins (T20-gh on T21: 13,110) and left hold at -10.9 ps::
 
 T22 was not detail-routed: the setup at the global route is far from the -30 ps that a route should
 start from, and its RTL predates the fix of design review R13.
+
+Placement against the global route
+----------------------------------
+
+The layers that the global route gave each class of signal net were read from T22's route guides
+(length along each layer, clock nets left out), with the platform's layer resistance and capacitance
+in its own units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - length
+     - M2 / M3 / M4 / M5 / M6 / M7
+     - resistance a micron
+     - capacitance a micron
+   * - longer than 100 um
+     - 2,180 mm
+     - 10 / 19 / 28 / 19 / 18 / 4%
+     - 0.0240
+     - 0.174
+   * - 20 to 100 um
+     - 1,289 mm
+     - 24 / 32 / 29 / 9 / 5 / 1%
+     - 0.0310
+     - 0.174
+   * - shorter than 20 um
+     - 296 mm
+     - 39 / 45 / 14 / 2 / 1 / 0%
+     - 0.0374
+     - 0.171
+
+Placement and the tree stage estimate every signal net at 0.0323 and 0.173, so the long nets'
+resistance is already estimated high, and T21's guides gave the same split (0.0240 for the long
+nets). The loss between placement (-26.1 ps) and the tree (-341.8 ps) in T22 is not in the wires'
+resistance. It is in what placement does not see: placement is timed with ideal clocks, and the tree
+brought 100 ps of OCV on paths between two column trees and a fanout repair that strung a flag over
+five buffers. The first is fixed in the tree (one tree for the centre), and the second is left to the
+global route's setup repair, which took the stage from -256.9 to -120.2 ps.
