@@ -1,10 +1,10 @@
 // Read port at the east end of the spine. An accepted request is captured in E0,
 // which sends row reads and releases to every bank, while a matching five-stage
 // pipeline carries each op's kind beside the banks' E1 to E4 and the read relays'
-// E5. The E6 collection register takes the relayed rows, the segment table or
-// zeros and drives rd_* itself, so every op answers seven cycles after it was
-// accepted. A table read also holds its buffer against the segment scan until
-// the collection register has taken it.
+// E5. The E6 collection register takes the relayed rows, the table word registered
+// beside the segment table at E5, or zeros, and drives rd_* itself, so every op
+// answers seven cycles after it was accepted. A table read also holds its buffer
+// against the segment scan until the table word register has taken it.
 module disp_read_control
   import disp_pkg::*;
 (
@@ -28,6 +28,7 @@ module disp_read_control
   input  logic [BANKS-1:0][MAP_BITS-1:0]       bank_map,
   input  logic [BANKS-1:0]                     bank_corrected,
   input  logic [BANKS-1:0]                     bank_uncorrected,
+  output logic                                 table_read,
   output logic                                 table_parity,
   output logic [1:0]                           table_reading,
   input  logic [32*EXPERTS-1:0]                table_word,
@@ -42,7 +43,8 @@ module disp_read_control
 );
 
   localparam int STAGES = 6;
-  localparam int HOLD_STAGES = STAGES - 3;
+  localparam int TABLE_STAGE = 3;
+  localparam int HOLD_STAGES = 2;
   localparam int TABLE_BITS = 32 * EXPERTS;
   localparam int TABLE_BANKS = TABLE_BITS / DATA_BITS;
   localparam int GROUP_BITS = 32;
@@ -54,7 +56,7 @@ module disp_read_control
   logic [STAGES-1:0]           stage_valid;
   logic [STAGES-1:0][1:0]      stage_op;
   logic [STAGES-1:0]           stage_first;
-  logic [STAGES-1:0]           stage_table;
+  logic [TABLE_STAGE:0]        stage_table;
   logic [1:0]                  table_reading_next;
   logic                        next_valid;
   logic [BANKS-1:0][GROUPS-1:0]        select_row;
@@ -107,16 +109,19 @@ module disp_read_control
   always_ff @(posedge clk) begin
     stage_op <= {stage_op[STAGES-2:0], request_op};
     stage_first <= {stage_first[STAGES-2:0], read_first};
-    stage_table <= {stage_table[STAGES-2:0], read_table};
+    stage_table <= {stage_table[TABLE_STAGE-1:0], read_table};
   end
 
-  // The table buffer of the op's own half, which stays until that half is released
-  assign table_parity = stage_table[STAGES-1];
+  // Table read at E3 and the buffer of its half, registered beside the segment
+  // table for the table word register's load at E5
+  assign table_read = stage_valid[TABLE_STAGE] & (stage_op[TABLE_STAGE] == OP_TABLE);
+  assign table_parity = stage_table[TABLE_STAGE];
 
-  // Table reads in flight. A read accepted in cycle c is collected at edge c + 6,
-  // and a release in c + 1 to c + 3 lets the scan write its buffer at c + 3 to
-  // c + 5. The buffer's flag is registered from E0 to E2, since the scan stands
-  // about 300 um west, and so holds the scan's start in cycles c + 2 to c + 4.
+  // Table reads in flight. A read accepted in cycle c is registered beside the
+  // table at edge c + 5, and a release in c + 1 or c + 2 lets the scan write its
+  // buffer at c + 3 or c + 4. The buffer's flag is registered from E0 and E1,
+  // since the scan stands about 300 um west, and so holds the scan's start in
+  // cycles c + 2 and c + 3.
   always_comb begin
     table_reading_next = '0;
     for (int stage = 0; stage < HOLD_STAGES; stage++) begin

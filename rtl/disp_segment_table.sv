@@ -1,7 +1,8 @@
 // Segment-table buffers, one per block parity. The scan writes a buffer's clipped
 // counts, drops and rows in one edge and its start rows three edges later. The
-// buffer of the block being filled goes to the rank unit, the buffer of the half
-// being drained to the read port, and the scanned buffer's drops to the counters.
+// buffer of the block being filled goes to the rank unit and the scanned buffer's
+// drops to the counters. A table read's word is registered here, one edge before
+// the collection register at the east end takes it.
 module disp_segment_table
   import disp_pkg::*;
 (
@@ -17,15 +18,23 @@ module disp_segment_table
   input  logic                              fill_parity,
   output logic [EXPERTS-1:0][7:0]           fill_count,
   output logic [EXPERTS-1:0][ROW_BITS-1:0]  fill_start,
+  input  logic                              read_valid,
   input  logic                              read_parity,
   output logic [32*EXPERTS-1:0]             read_word,
   output logic [EXPERTS-1:0][7:0]           scan_dropped
 );
 
-  logic [1:0][EXPERTS-1:0][7:0]          table_clipped;
-  logic [1:0][EXPERTS-1:0][7:0]          table_dropped;
-  logic [1:0][EXPERTS-1:0][ROW_BITS-1:0] table_start;
-  logic [1:0][32*EXPERTS-1:0]            table_word;
+  // Rows, start, drops and clipped count of one expert
+  localparam int ENTRY_BITS = 5 + ROW_BITS + 16;
+
+  logic [1:0][EXPERTS-1:0][7:0]            table_clipped;
+  logic [1:0][EXPERTS-1:0][7:0]            table_dropped;
+  logic [1:0][EXPERTS-1:0][ROW_BITS-1:0]   table_start;
+  logic [1:0][EXPERTS-1:0][ENTRY_BITS-1:0] table_entry;
+  logic                                    read_load;
+  logic                                    read_select;
+  logic                                    read_gated_clk;
+  logic [EXPERTS-1:0][ENTRY_BITS-1:0]      read_entry;
 
   // Buffers, each field group on its own gate
   for (genvar parity = 0; parity < 2; parity++) begin : g_buffer
@@ -69,16 +78,37 @@ module disp_segment_table
     assign table_dropped[parity] = buffer_dropped;
     assign table_start[parity] = buffer_start;
 
-    // Read port word per expert: rows, start, drops and clipped count
-    for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_word
-      assign table_word[parity][32*expert +: 32] = {5'd0, buffer_rows[expert], buffer_start[expert], buffer_dropped[expert], buffer_clipped[expert]};
+    for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_entry
+      assign table_entry[parity][expert] = {buffer_rows[expert], buffer_start[expert], buffer_dropped[expert], buffer_clipped[expert]};
     end
   end
 
-  // Rank unit, read port and counter sides
+  // Rank unit and counter sides
   assign fill_count = fill_parity ? table_clipped[1] : table_clipped[0];
   assign fill_start = fill_parity ? table_start[1] : table_start[0];
-  assign read_word = read_parity ? table_word[1] : table_word[0];
   assign scan_dropped = write_parity ? table_dropped[1] : table_dropped[0];
+
+  // Table word register. The read control sends the table read and its parity
+  // from E3 and they are registered here, so the select and the gate's enable
+  // come from flops beside the buffers and the word is loaded at E5.
+  always_ff @(posedge clk) begin
+    read_load <= read_valid;
+    read_select <= read_parity;
+  end
+
+  disp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
+    read_entry <= read_select ? table_entry[1] : table_entry[0];
+  end
+
+  for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_word
+    assign read_word[32*expert +: 32] = {5'd0, read_entry[expert]};
+  end
 
 endmodule

@@ -134,6 +134,7 @@ module disp_top
   logic                                drop_add;
   logic [EXPERTS-1:0][7:0]             table_count;
   logic [EXPERTS-1:0][ROW_BITS-1:0]    table_start;
+  logic                                table_read;
   logic                                table_parity;
   logic [1:0]                          table_reading;
   logic [32*EXPERTS-1:0]               table_word;
@@ -380,6 +381,7 @@ module disp_top
     .fill_parity  (fill_table),
     .fill_count   (table_count),
     .fill_start   (table_start),
+    .read_valid   (table_read),
     .read_parity  (table_parity),
     .read_word    (table_word),
     .scan_dropped (block_dropped)
@@ -498,6 +500,7 @@ module disp_top
     .bank_map             (relay_map),
     .bank_corrected       (relay_corrected),
     .bank_uncorrected     (relay_uncorrected),
+    .table_read           (table_read),
     .table_parity         (table_parity),
     .table_reading        (table_reading),
     .table_word           (table_word),
