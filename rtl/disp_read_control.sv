@@ -1,10 +1,12 @@
-// Read port at the east end of the spine. An accepted request is captured in E0,
-// which sends row reads and releases to every bank, while a matching five-stage
-// pipeline carries each op's kind beside the banks' E1 to E4 and the read relays'
-// E5. The E6 collection register takes the relayed rows, the table word registered
-// beside the segment table at E5, or zeros, and drives rd_* itself, so every op
-// answers seven cycles after it was accepted. A table read also holds its buffer
-// against the segment scan until the table word register has taken it.
+// Read port at the east end of the spine. An accepted request is captured in E0
+// and sent to the banks as a row read or release, by a request register at the
+// east end for columns 2 and 3 and a copy near the spine's centre for columns 0
+// and 1. A matching five-stage pipeline carries each op's kind beside the banks'
+// E1 to E4 and the read relays' E5. The E6 collection register takes the relayed
+// rows, the table word registered beside the segment table at E5, or zeros, and
+// drives rd_* itself, so every op answers seven cycles after it was accepted. A
+// table read also holds its buffer against the segment scan until the table word
+// register has taken it.
 module disp_read_control
   import disp_pkg::*;
 (
@@ -20,10 +22,14 @@ module disp_read_control
   input  logic                                 read_first,
   input  logic                                 read_table,
   output logic                                 release_accept,
-  output logic                                 bank_request_valid,
-  output logic                                 bank_request_release,
-  output logic                                 bank_request_half,
-  output logic [ROW_BITS-1:0]                  bank_request_row,
+  output logic                                 west_request_valid,
+  output logic                                 west_request_release,
+  output logic                                 west_request_half,
+  output logic [ROW_BITS-1:0]                  west_request_row,
+  output logic                                 east_request_valid,
+  output logic                                 east_request_release,
+  output logic                                 east_request_half,
+  output logic [ROW_BITS-1:0]                  east_request_row,
   input  logic [BANKS-1:0][DATA_BITS-1:0]      bank_data,
   input  logic [BANKS-1:0][MAP_BITS-1:0]       bank_map,
   input  logic [BANKS-1:0]                     bank_corrected,
@@ -52,7 +58,8 @@ module disp_read_control
 
   logic                        accept;
   logic                        bank_op;
-  logic                        request_gated_clk;
+  logic                        west_request_gated_clk;
+  logic                        east_request_gated_clk;
   logic [STAGES-1:0]           stage_valid;
   logic [STAGES-1:0][1:0]      stage_op;
   logic [STAGES-1:0]           stage_first;
@@ -75,26 +82,51 @@ module disp_read_control
   assign bank_op = (request_op == OP_ROW) | (request_op == OP_RELEASE);
   assign release_accept = accept & (request_op == OP_RELEASE);
 
-  // E0 request register, broadcast to every bank
-  always_ff @(posedge clk) begin
+  // E0 request register for columns 2 and 3, at the east end. Both request
+  // registers are kept, because synthesis would otherwise merge the two copies.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_request_valid <= 1'b0;
+      east_request_valid <= 1'b0;
     end else begin
-      bank_request_valid <= accept & bank_op;
+      east_request_valid <= accept & bank_op;
     end
   end
 
-  disp_clock_gate u_request_gate (
+  disp_clock_gate u_east_request_gate (
     .clk         (clk),
     .enable      (accept),
     .test_enable (scan_en),
-    .gated_clk   (request_gated_clk)
+    .gated_clk   (east_request_gated_clk)
   );
 
-  always_ff @(posedge request_gated_clk) begin
-    bank_request_release <= request_op == OP_RELEASE;
-    bank_request_half <= read_half;
-    bank_request_row <= request_row;
+  (* keep *) always_ff @(posedge east_request_gated_clk) begin
+    east_request_release <= request_op == OP_RELEASE;
+    east_request_half <= read_half;
+    east_request_row <= request_row;
+  end
+
+  // E0 request register for columns 0 and 1, a copy placed near the spine's
+  // centre, so that the broadcast to column 0 is about 285 um instead of 575 um
+  // from the east end
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_request_valid <= 1'b0;
+    end else begin
+      west_request_valid <= accept & bank_op;
+    end
+  end
+
+  disp_clock_gate u_west_request_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (west_request_gated_clk)
+  );
+
+  (* keep *) always_ff @(posedge west_request_gated_clk) begin
+    west_request_release <= request_op == OP_RELEASE;
+    west_request_half <= read_half;
+    west_request_row <= request_row;
   end
 
   // Op kind from E0 on, in a matching pipeline beside the banks and the relays

@@ -166,10 +166,15 @@ module disp_top
   logic                                east_half;
 
   // Read path and banks
-  logic                                rq_valid;
-  logic                                rq_release;
-  logic                                rq_half;
-  logic [ROW_BITS-1:0]                 rq_row;
+  logic                                rq_west_valid;
+  logic                                rq_west_release;
+  logic                                rq_west_half;
+  logic [ROW_BITS-1:0]                 rq_west_row;
+  logic                                rq_east_valid;
+  logic                                rq_east_release;
+  logic                                rq_east_half;
+  logic [ROW_BITS-1:0]                 rq_east_row;
+  logic [BANKS-1:0]                    bank_rq_valid;
   logic [BANKS-1:0][DATA_BITS-1:0]     rs_data;
   logic [BANKS-1:0][MAP_BITS-1:0]      rs_map;
   logic [BANKS-1:0]                    rs_corrected;
@@ -492,10 +497,14 @@ module disp_top
     .read_first           (read_first),
     .read_table           (read_table),
     .release_accept       (release_accept),
-    .bank_request_valid   (rq_valid),
-    .bank_request_release (rq_release),
-    .bank_request_half    (rq_half),
-    .bank_request_row     (rq_row),
+    .west_request_valid   (rq_west_valid),
+    .west_request_release (rq_west_release),
+    .west_request_half    (rq_west_half),
+    .west_request_row     (rq_west_row),
+    .east_request_valid   (rq_east_valid),
+    .east_request_release (rq_east_release),
+    .east_request_half    (rq_east_half),
+    .east_request_row     (rq_east_row),
     .bank_data            (relay_data),
     .bank_map             (relay_map),
     .bank_corrected       (relay_corrected),
@@ -514,7 +523,8 @@ module disp_top
     .ecc_uncorrected      (ecc_uncorrected)
   );
 
-  // Bank partitions, two per column with a reset stage each
+  // Bank partitions, two per column with a reset stage each. Columns 0 and 1
+  // take their requests from the copy at the spine's centre.
   disp_bank u_bank0 (
     .clk            (clk),
     .rst_n          (column_rst_n[0]),
@@ -524,10 +534,10 @@ module disp_top
     .bank_id        (3'd0),
     .wr_bus         (west_bus),
     .wr_half        (west_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_west_valid),
+    .rq_release     (rq_west_release),
+    .rq_half        (rq_west_half),
+    .rq_row         (rq_west_row),
     .inject_valid   (inject_valid[0]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -549,10 +559,10 @@ module disp_top
     .bank_id        (3'd1),
     .wr_bus         (west_bus),
     .wr_half        (west_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_west_valid),
+    .rq_release     (rq_west_release),
+    .rq_half        (rq_west_half),
+    .rq_row         (rq_west_row),
     .inject_valid   (inject_valid[1]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -574,10 +584,10 @@ module disp_top
     .bank_id        (3'd2),
     .wr_bus         (west_bus),
     .wr_half        (west_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_west_valid),
+    .rq_release     (rq_west_release),
+    .rq_half        (rq_west_half),
+    .rq_row         (rq_west_row),
     .inject_valid   (inject_valid[2]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -599,10 +609,10 @@ module disp_top
     .bank_id        (3'd3),
     .wr_bus         (west_bus),
     .wr_half        (west_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_west_valid),
+    .rq_release     (rq_west_release),
+    .rq_half        (rq_west_half),
+    .rq_row         (rq_west_row),
     .inject_valid   (inject_valid[3]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -624,10 +634,10 @@ module disp_top
     .bank_id        (3'd4),
     .wr_bus         (east_bus),
     .wr_half        (east_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_east_valid),
+    .rq_release     (rq_east_release),
+    .rq_half        (rq_east_half),
+    .rq_row         (rq_east_row),
     .inject_valid   (inject_valid[4]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -649,10 +659,10 @@ module disp_top
     .bank_id        (3'd5),
     .wr_bus         (east_bus),
     .wr_half        (east_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_east_valid),
+    .rq_release     (rq_east_release),
+    .rq_half        (rq_east_half),
+    .rq_row         (rq_east_row),
     .inject_valid   (inject_valid[5]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -674,10 +684,10 @@ module disp_top
     .bank_id        (3'd6),
     .wr_bus         (east_bus),
     .wr_half        (east_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_east_valid),
+    .rq_release     (rq_east_release),
+    .rq_half        (rq_east_half),
+    .rq_row         (rq_east_row),
     .inject_valid   (inject_valid[6]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -699,10 +709,10 @@ module disp_top
     .bank_id        (3'd7),
     .wr_bus         (east_bus),
     .wr_half        (east_half),
-    .rq_valid       (rq_valid),
-    .rq_release     (rq_release),
-    .rq_half        (rq_half),
-    .rq_row         (rq_row),
+    .rq_valid       (rq_east_valid),
+    .rq_release     (rq_east_release),
+    .rq_half        (rq_east_half),
+    .rq_row         (rq_east_row),
     .inject_valid   (inject_valid[7]),
     .inject_map     (inject_map),
     .inject_two     (inject_two),
@@ -715,13 +725,16 @@ module disp_top
     .overflow       (bank_overflow[7])
   );
 
-  // Read relays, one on each bank's return
+  // Read relays, one on each bank's return, each following the request copy
+  // that its own bank receives
+  assign bank_rq_valid = {{(BANKS / 2){rq_east_valid}}, {(BANKS / 2){rq_west_valid}}};
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_relay
     disp_read_relay u_read_relay (
       .clk               (clk),
       .rst_n             (core_rst_n[RST_READ_CONTROL]),
       .scan_en           (scan_en),
-      .request_valid     (rq_valid),
+      .request_valid     (bank_rq_valid[bank]),
       .bank_data         (rs_data[bank]),
       .bank_map          (rs_map[bank]),
       .bank_corrected    (rs_corrected[bank]),
