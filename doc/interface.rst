@@ -219,7 +219,7 @@ The phases follow each other in this order:
 The first strip of a block is accepted only after the block's segment scan, which takes a few cycles
 after both lanes have sent their 64th routing beat. The scan waits while the segment-table buffer of
 the block's parity (even or odd block number since reset) still serves an earlier block, which is
-while a half holds a strip of that block and in the four cycles after one that accepts a table read
+while a half holds a strip of that block and in the three cycles after one that accepts a table read
 of it. A block's routing does not wait for the buffer, so the lanes wait at the block's first strip
 beat. A strip is also accepted only when a half is free. The lanes wait in these cases with ready
 low, and nothing is lost.
