@@ -26,8 +26,9 @@ module disp_read_relay
   logic [BANK_STAGES-1:0] request_delay;
   logic                   relay_gated_clk;
 
-  // Request delay line
-  always_ff @(posedge clk) begin
+  // Request delay line, one for each relay. Synthesis would merge the eight
+  // lines into one that drives every relay's gate across the spine.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_delay <= '0;
     end else begin

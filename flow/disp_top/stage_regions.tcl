@@ -282,6 +282,17 @@ proc stage_groups {} {
   # The head registers stay free: they close the rank unit's loop, and the
   # placer puts them beside its logic (in run T22 they stood in the array and
   # the loop missed by 322 ps at placement)
+  # Request register copy for columns 0 and 1 just north of the crossbar, so
+  # that its broadcast to column 0 keeps to about 290 um (design review R19)
+  set flops [stage_flops u_read_control.west_request_]
+  set request_height 5.4
+  set width [expr { max(4.0, [stage_area $flops] / $request_height / 0.3) }]
+  set request_low [expr { $centre_y + $height / 2 + 2.0 }]
+  lappend groups [list request_west $flops \
+    [list [expr { $die_width / 2 - $width / 2 }] $request_low \
+      [expr { $die_width / 2 + $width / 2 }] [expr { $request_low + $request_height }]] \
+    x [lmap inst $flops { stage_plain_name $inst }]]
+
   foreach lane { 0 1 } {
     set flops {}
     foreach inst [stage_flops "g_lane\[$lane\].u_lane."] {
