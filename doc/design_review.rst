@@ -312,10 +312,11 @@ scan, table buffers and histograms have no region yet. R15 is fixed in the flow:
 registers of a mixed leaf go behind a buffer of their own and are balanced as a leaf. R17 moved the
 lane port registers 80 um east of the west edge. R18 is answered by the write pipeline model with
 the relay, which passes with the stall bound at 6 cycles. R20 widened the collection band to 20 um.
-R21's reset figure, N1 and the relay position were corrected. R16 and R19 stay open: the half
-control's release path is a timing item of the global route, since moving the release to the E0
-register changes the lane timing at the ports by one cycle (the refill's first token at c + 2), and
-the second request register is not built.
+R19 is built: a copy of the request register for columns 0 and 1 stands just north of the
+crossbar, loaded from the pins with the same acceptance. R21's reset figure, N1 and the relay
+position were corrected. R16 stays open: the half control's release path is a timing item of the
+global route, since moving the release to the E0 register changes the lane timing at the ports by one
+cycle (the refill's first token at c + 2).
 
 Cases worked through
 ~~~~~~~~~~~~~~~~~~~~

@@ -264,10 +264,14 @@ The drops are sign-off's static analysis with ideal supplies at the pins. The su
 Read latency and idle power
 ---------------------------
 
-A read request is captured at the east end (E0), crosses the spine to the bank's input register
-(E1), reads the memories and map (E2), checks the syndromes (E3), leaves the bank's output register
-(E4) and is caught by the collection register at the east end (E5), which drives the ``rd_*`` ports.
-The specification gives each stage's budget in its Read path and latency section.
+In run T21 a read request was captured at the east end (E0), crossed the spine to the bank's input
+register (E1), read the memories and map (E2), checked the syndromes (E3), left the bank's output
+register (E4) and was caught by the collection register at the east end (E5), which drove the
+``rd_*`` ports, so the latency was 6 cycles. Revision 1 puts a read relay for each bank between E4 and
+the collection register, which becomes E6, and a copy of the request register near the spine's
+centre for columns 0 and 1, so the latency is 7 cycles on the bench (the limit); it has not been
+measured on a routed Revision 1 layout yet. The specification gives each stage's budget in its Read
+path and latency section.
 
 .. list-table::
    :header-rows: 1

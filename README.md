@@ -104,8 +104,9 @@ every result goes. It is never committed.
 
 The RTL was frozen at commit bc5ee80 (the RTL of runs T18 to T21). Every RTL change since then
 names its reason in its commit message: run T21's sign-off report for Revision 1's lanes, write
-relays and read relays (classes rank and lanes, write buses, read return), and design review R13 for
-the table read guard. On the Revision 1 RTL the bench passes 12 of 12 runs, coverage is 99.4% of lines
+relays and read relays (classes rank and lanes, write buses, read return), design review R13 for
+the table read guard, and trial T22's global route for the table word register beside the segment
+table and the west copy of the request register (design review R19). On the Revision 1 RTL the bench passes 12 of 12 runs, coverage is 99.4% of lines
 and 98.9% of branches, mutants 30 of 30 and 16 of 20 are caught, the four-state reset simulation and
 both protocol models pass.
 
@@ -130,8 +131,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   -256.9 ps before repair and -120.2 ps after three rounds; the write buses no longer fail. What
   remained in T22 and is changed for the next run: the rank unit and the crossbar on two column trees
   (now one), the lane buffers' head registers held in the fixed array (now free), the table word
-  brought from the centre and back in one cycle and the request broadcast to column 0 (RTL under
-  way: a table word register by the table and a west copy of the request register), and the half
+  brought from the centre and back in one cycle and the request broadcast to column 0 (now a table
+  word register by the table and a west copy of the request register), and the half
   control's release path (design review R16, open: moving the release to the E0 register shifts the
   refill by one cycle at the ports);
 - the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -17.4 to +35.4 ps at SS
