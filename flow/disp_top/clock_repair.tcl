@@ -38,7 +38,13 @@ set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 # resets: slew repair alone strung the loads of the read control's row
 # select (rst_n & valid & op, over 2,000 registers) along a chain, and its
 # paths from core_rst_n failed by up to 517 ps on the global route (run T13)
-set_max_fanout $::env(DATA_FANOUT_LIMIT) [current_design]
+# Since the read control keeps a select copy for every 32-bit group, the
+# limit is off (DATA_FANOUT_LIMIT 0): it split the placement's buffer trees
+# again into chains of 24-load BUFx2 stages, and the rank unit's reload flag
+# took 650 ps to reach the crossbar (trials T22 and T23 after the tree).
+if { $::env(DATA_FANOUT_LIMIT) > 0 } {
+  set_max_fanout $::env(DATA_FANOUT_LIMIT) [current_design]
+}
 repair_design_helper
 # Repeaters on long nets (DATA_WIRE_LENGTH in um, unset or 0 for none). The
 # write buses to the far banks ran through placement-sized buffers spaced by

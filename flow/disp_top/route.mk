@@ -30,7 +30,7 @@ export CLOCK_MIXED_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
 
 # Flow slew limit (ps) on every pin for repair after the tree (clock_repair.tcl)
 export DATA_SLEW_LIMIT = 200
-export DATA_FANOUT_LIMIT = 24
+export DATA_FANOUT_LIMIT = 0
 
 # Buffer trees from each gate enable to its copies: at most this many loads
 # a buffer (clock_balance.tcl)
