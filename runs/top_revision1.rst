@@ -186,3 +186,44 @@ resistance. It is in what placement does not see: placement is timed with ideal 
 brought 100 ps of OCV on paths between two column trees and a fanout repair that strung a flag over
 five buffers. The first is fixed in the tree (one tree for the centre), and the second is left to the
 global route's setup repair, which took the stage from -256.9 to -120.2 ps.
+
+Rank loop (trial R1, not adopted)
+---------------------------------
+
+The rank unit's one-cycle loop leads the setup misses after Revision 1's other fixes (T22's global
+route after repair: ``u_rank.g_pointer[24].ring_state[4]``). A restructured rank unit was tried
+outside the flow: each pointer's and each occupancy copy's next state formed from flops for the three
+outcomes (nothing taken, A alone, A and B), with the late decision only selecting, and the lane
+buffer's two head candidates kept apart so that the pop is the last select. The loop was measured on
+a wrapper of both lane buffers, the rank unit, the half control and stand-ins for the crossbar
+register, synthesized as the top is (slang, no ABC mapping pass of its own, 888 ps) and timed in
+OpenSTA at SS with ideal clocks, no wire load and 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop endpoint
+     - current RTL
+     - candidate, form A
+     - candidate, form B
+   * - worst (data path)
+     - 776.6 ps, 19 levels
+     - 695.0 ps, 16 levels
+     - 739.4 ps, 18 levels
+   * - pointer ring states
+     - 769.1 ps
+     - 695.0 ps
+     - 730.7 ps
+   * - cells in the wrapper
+     - 13,947
+     - 16,731
+     - 17,097
+
+The two forms differ only in how the occupancy copy's next value is written, and synthesis maps
+them 44 ps apart. The gain, 37 to 82 ps for 20 to 23% more cells, did not clearly pass the 80 ps that
+was asked of it, so the RTL was left as it is (the bench, coverage and mutants passed on the
+candidate). Its front, the lookup over 32 experts (about 140 ps) and the room check over eight banks
+(230 to 290 ps), is unchanged in kind. Registering the lookup for each outcome would save an
+estimated 150 to 180 ps for about 7,000 cells, but the next head can be the word written at that
+edge, whose expert comes from the west end's port register, so the lookup would sit on a path across
+the spine. This is the first of the attempts on the rank class.
