@@ -94,11 +94,18 @@ set column_step [expr { [lindex $columns 1] - [lindex $columns 0] }]
 # of columns 1 and 2. Split between their trees, the rank unit's paths to the
 # crossbar had only the centre buffer in common, and OCV on about 550 ps of
 # tree on each side cost 100 ps (trial T22 after the tree). Every register
-# within CLOCK_CENTRE_REACH um of the centre hangs on column 1's tree; the
-# banks keep their own columns.
+# within CLOCK_CENTRE_REACH um of the centre hangs on column 1's tree, and so
+# does every register of the units that close the rank loop, wherever the
+# placer put them (in T23 the rank unit's reload flags stood outside
+# that reach and were still on column 2's tree); the banks keep their own
+# columns.
 proc sink_column { inst micron columns column_step centre_x } {
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }]
+  set name [string map {\\ ""} [$inst getName]]
+  if { [regexp {^(u_rank|u_half_control|u_crossbar|g_lane\[[01]\]\.u_lane)\.} $name] } {
+    return 1
+  }
   if { ![[$inst getMaster] isBlock] && abs($x - $centre_x) < $::env(CLOCK_CENTRE_REACH) } {
     return 1
   }
