@@ -389,6 +389,15 @@ typical-only views and are estimates.
      - 6
      -
      - 17,497 um2 standard cells after the tree
+   * - T23
+     - top
+     - global route with repair (Revision 1, trial, spine 214 um)
+     - -166.8
+     - -148,359
+     - -16.4
+     - 10
+     -
+     -
    * - S12
      - bank
      - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)

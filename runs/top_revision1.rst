@@ -227,3 +227,48 @@ candidate). Its front, the lookup over 32 experts (about 140 ps) and the room ch
 estimated 150 to 180 ps for about 7,000 cells, but the next head can be the word written at that
 edge, whose expert comes from the west end's port register, so the lookup would sit on a path across
 the spine. This is the first of the attempts on the rank class.
+
+Trial T23: the fixes of T22 and the review
+------------------------------------------
+
+T23 is ``make top-grt`` of commit 2697097 in a folder of its own (R13's fix in the RTL, the spine at
+214 um, die 601.1 x 392.0 um, the lane port registers 80 um east of the west edge, the collection
+band 20 um, the lane buffers' head registers free, the centre registers on column 1's tree by
+their place, the mixed leaves split). Its first floorplan stopped on column 3's read relays, whose
+box ran into the widened collection band (``stages: group read_relay6 ran out of free slots``), and
+the relays are now kept west of the band.
+
+After the tree, registers arrive at a mean of 754.9 ps at SS and the port registers stand from -23.1
+to +19.3 ps of the mean (FF: -16.1 to +11.3 ps). At the global route the tree spread wider on the
+route's parasitics (2% to 98% of the registers from 785.5 to 888.7 ps) and the rebalance took it to
+808.8 to 867.7 ps. Global routing left 10 units of overflow (4 at most in a gcell) on 31% of the
+resources, with 4,208 mm of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T22
+     - T23
+   * - after the tree and its repair
+     - -341.8 ps
+     - -375.1 ps
+   * - global route, before repair
+     - -256.9 ps, TNS -238 ns
+     - -346.6 ps, TNS -247 ns
+   * - global route, after setup and hold repair
+     - -120.2 ps, TNS -82 ns, hold -10.9 ps (6,411 buffers)
+     - -166.8 ps, TNS -148 ns, hold -16.4 ps (5,330 buffers)
+
+T23 is worse than T22, and its worst paths are the same two as T22's after the tree: the rank
+unit's reload flags still launched from column 2's tree (they stood outside the 75 um reach), and the
+fanout repair after the tree strung them over 24-load ``BUFx2`` stages to the crossbar::
+
+    u_crossbar.g_bus[3].bus_row[5]$_DFF_P_/D  1559.83 1934.98 -375.15 (VIOLATED)
+
+Run again on T23's balanced tree without the fanout limit (trial T23-fo, the read control's select
+copies having made it unnecessary), the stage after the tree went from -375.1 to -279.8 ps (TNS -213
+to -156 ns), with the rank pointers leading. The limit is now off, and every register of the lane
+buffers, rank unit, half control and crossbar hangs on column 1's tree by its name. Both reach T24,
+which also carries the table word register and the west request register (T22's third and fourth
+classes).
