@@ -231,7 +231,8 @@ the spine. This is the first of the attempts on the rank class.
 Trial T23: the fixes of T22 and the review
 ------------------------------------------
 
-T23 is ``make top-grt`` of commit 2697097 in a folder of its own (R13's fix in the RTL, the spine at
+T23 is ``make top-grt`` of commit 2084b3d in a folder of its own, whose tree stage read the clock
+scripts of commit 73403fa (R13's fix in the RTL, the spine at
 214 um, die 601.1 x 392.0 um, the lane port registers 80 um east of the west edge, the collection
 band 20 um, the lane buffers' head registers free, the centre registers on column 1's tree by
 their place, the mixed leaves split). Its first floorplan stopped on column 3's read relays, whose
