@@ -273,3 +273,21 @@ to -156 ns), with the rank pointers leading. The limit is now off, and every reg
 buffers, rank unit, half control and crossbar hangs on column 1's tree by its name. Both reach T24,
 which also carries the table word register and the west request register (T22's third and fourth
 classes).
+
+Trial T24: the RTL and flow of this state
+-----------------------------------------
+
+T24 is ``make top-grt`` in the checkout's own build folder, from synthesis, on commit 71baa46 (the
+table word register, the west request register and the read relays' own delay lines in the RTL),
+with the fanout limit off and the rank loop's units on column 1's tree by name, both of which its tree
+stage read from later commits (7adeaf9 and c1018e6). The floorplan check passed on its placement
+(``PASS: floorplan targets held``), and repair after placement left -22.8 ps (TNS -1.0 ns).
+
+After the tree the 23,639 registers arrive at a mean of 772.3 ps at SS, from 705.4 to 810.7 ps, and
+the 2,948 port registers stand from -36.9 to +22.1 ps of the mean (FF: -18.7 to +14.0 ps), inside
+R6's 44.4 ps. The stage after the tree ended at -199.8 ps (TNS -107 ns), against -341.8 ps in T22 and
+-375.1 ps in T23. Its worst paths are now the clock-gate copies' enables, whose logic starts at the
+lanes' phase flags (``u_lane_phase.lane_done[0]``, launched at 823.6 ps) and ends at a copy clocked
+at 672.2 ps, its own delay ahead of the registers it gates::
+
+    clk_leaf_copy_52/ENA (ICGx5_ASAP7_75t_R) 1490.48 1690.29 -199.81 (VIOLATED)
