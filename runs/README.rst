@@ -398,6 +398,15 @@ typical-only views and are estimates.
      - 10
      -
      -
+   * - T24
+     - top
+     - global route with repair (Revision 1, this state)
+     - -139.2
+     - -77,172
+     - -85.6
+     - 9
+     -
+     - 18,255 um2 standard cells after the tree
    * - S12
      - bank
      - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)

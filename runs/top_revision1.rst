@@ -291,3 +291,76 @@ lanes' phase flags (``u_lane_phase.lane_done[0]``, launched at 823.6 ps) and end
 at 672.2 ps, its own delay ahead of the registers it gates::
 
     clk_leaf_copy_52/ENA (ICGx5_ASAP7_75t_R) 1490.48 1690.29 -199.81 (VIOLATED)
+
+At the global route, 9 units of overflow remained (4 at most in a gcell) on 31% of the resources,
+with 4,231 mm of wire, and the tree spread on the route's parasitics from 782.1 to 897.9 ps (2% to
+98%) until the rebalance took it to 807.6 to 882.1 ps. Before repair the worst class was the gate
+copies' enables (506 endpoints, -364.9 ps); the table word and the request broadcast, T22's third and
+fourth classes, were gone (read control -26.2 ps, ``rq_valid`` -78.4 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst ps
+   * - gate copies' enables
+     - 506
+     - -364.9
+   * - crossbar register
+     - 939
+     - -195.0
+   * - lane head registers
+     - 489
+     - -185.6
+   * - rank pointers
+     - 443
+     - -164.8
+   * - half control
+     - 32
+     - -139.8
+   * - registers, segment scan and table
+     - 1,345
+     - -126.6
+
+Setup repair took it to -262.4, -139.2 and -139.2 ps over its three rounds (TNS -265 to -77 ns, the
+least of the trials), ending on the lane heads (``g_lane[1].u_lane.head_select1[5]``). Hold repair
+put in 8,215 buffers and stopped at -85.6 ps, with 252 hold endpoints that have no setup slack to
+give::
+
+    hold_insert: round 3, 5 pins to delay (0 scan inputs, 0 limited by setup), 252 without setup slack, 0 ports
+    grt_setup_repair: 8215 hold buffers
+    worst slack max -139.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T22
+     - T23
+     - T24
+   * - placed, after repair
+     - -26.1 ps
+     -
+     - -22.8 ps
+   * - after the tree and its repair
+     - -341.8 ps
+     - -375.1 ps
+     - -199.8 ps
+   * - global route, before repair
+     - -256.9 ps
+     - -346.6 ps
+     - -364.9 ps
+   * - global route, after repair
+     - -120.2 ps, TNS -82 ns
+     - -166.8 ps, TNS -148 ns
+     - -139.2 ps, TNS -77 ns
+   * - hold after repair
+     - -10.9 ps
+     - -16.4 ps
+     - -85.6 ps
+
+T24 was not detail-routed. Next, in the order of their effect: the gate copies' enables that come
+from logic (register the scan's start and the lanes' phase enables a cycle ahead, as the route store's
+was in run T10), the rank loop (trial R1 above), the hold endpoints without setup slack, which share
+their registers with the rank loop, and the half control's release path (R16).

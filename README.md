@@ -26,11 +26,13 @@ spine's centre on credits, a write relay in each spine half, a read relay for ea
 latency is now 7 cycles, the limit), the stage registers fixed in regions of the floorplan, a 214 um
 spine, fifteen top scan chains and a clock tree with the clock-gate copies at its leaves. Its RTL
 passes the bench (12 runs, with checks for the latency, the landing, the credit loop and every word),
-coverage, mutants and both protocol models. Its first placement reached the global route (trial T22,
-runs/top_revision1.rst): port registers within -17.4 to +35.4 ps of the mean at SS (limit 44.4 ps),
-clock insertion 740 ps against 955 ps, no write bus failing, and setup -120.2 ps after the global
-route's repair against T21's -237.5 ps. It is not detail-routed; the next full run (T23) carries the
-fixes that T22 pointed to.
+coverage, mutants and both protocol models. Three placements of it reached the global route (trials T22 to T24,
+runs/top_revision1.rst). In T24, the checkout's own build of this state: the port registers stand
+within -36.9 to +22.1 ps of the clock's mean at SS after the tree (limit 44.4 ps, T21 127.7 ps), no
+write bus, read return, table word or request broadcast fails any more, and after the global route's
+repair setup is -139.2 ps with TNS -77 ns (T21's global route: -237.5 ps, -589 ns) and hold -85.6 ps.
+No Revision 1 layout is detail-routed yet; the clock-gate enables fed from logic and the rank loop
+lead what is left.
 
 ## Targets and results
 
@@ -40,12 +42,12 @@ fixes that T22 pointed to.
 | read latency, request to data, every bank | at most 7 cycles | 7 cycles, equal for all banks and ops | bench, `bench_read_latency`, with a per-bank check |
 | pointer advance in one cycle | 2 | 2 (a strip on two experts takes 64 to 65 cycles) | bench same_expert run |
 | cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
-| cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers | top trial T22 |
+| cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers (T22) | top trial T22 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at global route after repair: -120.2 ps (trial T22) | bank run S12, top runs T21 and T22 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF | bank run S12, top run T21 |
-| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -17.4 to +35.4 ps at SS, -9.0 to +23.4 ps at FF (estimated parasitics) | bank run S2, top runs T21 and T22 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at the global route after repair: -139.2 ps, TNS -77 ns (trial T24; -120.2 ps in T22 with TNS -82 ns) | bank run S12, top runs T21, T22 and T24 |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 at the global route with hold buffers: -85.6 ps (T24), -10.9 ps (T22) | bank run S12, top runs T21, T22 and T24 |
+| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -36.9 to +22.1 ps at SS, -18.7 to +14.0 ps at FF (T24, estimated parasitics) | bank run S2, top runs T21 and T24 |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
@@ -83,8 +85,9 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
 | `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
 
-`make ci` passed from a clean clone with an empty HOME at commit 3d72d7c (every check passed, the
-lock check being N/A outside the project's own workspace, 22 minutes with other runs beside it).
+`make ci` passed from a clean clone with an empty HOME at commit 718cae4 (every check passed, the
+lock check being N/A outside the project's own workspace, 16 minutes with other runs beside it);
+later commits change records and the README only.
 Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
 only when their content changes, so a checkout at another path reuses the stages. `build/` is where
 every result goes. It is never committed.
@@ -127,16 +130,16 @@ Closed in this state:
 Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last top sign-off):
 
 - the top's timing. T21 (before Revision 1): setup -467.1 ps at SS, rd_data outputs -434.5 ps, hold
-  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T22, not routed): setup
-  -256.9 ps before repair and -120.2 ps after three rounds; the write buses no longer fail. What
-  remained in T22 and is changed for the next run: the rank unit and the crossbar on two column trees
-  (now one), the lane buffers' head registers held in the fixed array (now free), the table word
-  brought from the centre and back in one cycle and the request broadcast to column 0 (now a table
-  word register by the table and a west copy of the request register), and the half
-  control's release path (design review R16, open: moving the release to the E0 register shifts the
-  refill by one cycle at the ports);
-- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -17.4 to +35.4 ps at SS
-  and -9.0 to +23.4 ps at FF on estimated parasitics (trial T22), not yet on a routed layout;
+  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T24, not routed): setup
+  -364.9 ps before repair and -139.2 ps after three rounds (TNS -77 ns), hold -85.6 ps with 252
+  endpoints that have no setup slack. The write buses, read return, table word and request broadcast
+  no longer fail. What leads: the clock-gate copies' enables fed from logic (the scan's start and the
+  lanes' phase flags, -364.9 ps before repair), the rank loop (a restructure measured 37 to 82 ps
+  better on its own and was not adopted, trial R1), and the half control's release path (design
+  review R16, open: moving the release to the E0 register shifts the refill by one cycle at the
+  ports);
+- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -36.9 to +22.1 ps at SS
+  and -18.7 to +14.0 ps at FF on estimated parasitics (trial T24), not yet on a routed layout;
 - electrical: 2,250 slew pins at SS in T21; the banks' views now carry their inputs' slew limit;
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
 - the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
