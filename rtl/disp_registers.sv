@@ -1,6 +1,8 @@
 // Register file of the clk domain. Capacities and enables feed the segment scan,
 // counters collect drops, row errors and protocol errors, and an armed ECC_INJECT
-// sends one injection pulse to its bank in the cycle after it is written. A read
+// sends one injection pulse to its bank in the cycle after it is written. A write
+// takes effect one cycle after its access, from a registered address match, while
+// the bridge still holds its data. A read
 // is registered at the access in five words (four groups of eight drop counts and
 // one for the other registers), and read_data selects among them a cycle later.
 module disp_registers
@@ -42,7 +44,10 @@ module disp_registers
   localparam int INJECT_FIELD_BITS = 23;
 
   logic                                write_strobe;
+  logic [63:0]                         write_hit;
+  logic                                clear_hit;
   logic                                clear_all;
+  logic [BANKS-1:0]                    overflow_relay;
   logic [CAPACITY_WORDS-1:0][31:0]     capacity_word;
   logic                                enable_load;
   logic                                enable_gated_clk;
@@ -70,7 +75,24 @@ module disp_registers
   logic [31:0]                         other_read;
 
   assign write_strobe = access & write;
-  assign clear_all = write_strobe & (address == ADDRESS_CONTROL) & write_data[0];
+
+  // Address match of a write, registered: the decode from the bridge's address
+  // register ran into about 90 clock-gate enables in the same cycle and missed
+  // by 365 ps at the global route (trial T24). The bridge holds the address
+  // and data until its acknowledge, two cycles after the access at the least.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_hit <= '0;
+      clear_hit <= 1'b0;
+    end else begin
+      for (int index = 0; index < 64; index++) begin
+        write_hit[index] <= write_strobe & (address == 6'(index));
+      end
+      clear_hit <= write_strobe & (address == ADDRESS_CONTROL) & write_data[0];
+    end
+  end
+
+  assign clear_all = clear_hit;
 
   // Capacities, one gated word per four experts
   for (genvar word = 0; word < CAPACITY_WORDS; word++) begin : g_capacity
@@ -78,7 +100,7 @@ module disp_registers
     logic        gated_clk;
     logic [31:0] value;
 
-    assign load = (write_strobe & (address == ADDRESS_CAPACITY + 6'(word))) | ~rst_n;
+    assign load = write_hit[ADDRESS_CAPACITY + 6'(word)] | ~rst_n;
 
     disp_clock_gate u_gate (
       .clk         (clk),
@@ -103,7 +125,7 @@ module disp_registers
   end
 
   // Expert enables
-  assign enable_load = (write_strobe & (address == ADDRESS_EXPERT_ENABLE)) | ~rst_n;
+  assign enable_load = write_hit[ADDRESS_EXPERT_ENABLE] | ~rst_n;
 
   disp_clock_gate u_enable_gate (
     .clk         (clk),
@@ -121,7 +143,7 @@ module disp_registers
   end
 
   // ECC injection fields and arm
-  assign inject_load = (write_strobe & (address == ADDRESS_ECC_INJECT)) | ~rst_n;
+  assign inject_load = write_hit[ADDRESS_ECC_INJECT] | ~rst_n;
 
   disp_clock_gate u_inject_gate (
     .clk         (clk),
@@ -150,24 +172,27 @@ module disp_registers
       inject_arm <= 1'b0;
       inject_valid <= '0;
     end else begin
-      inject_arm <= write_strobe & (address == ADDRESS_ECC_INJECT) & write_data[0];
+      inject_arm <= write_hit[ADDRESS_ECC_INJECT] & write_data[0];
       for (int bank = 0; bank < BANKS; bank++) begin
         inject_valid[bank] <= inject_arm & (inject_bank == BANK_BITS'(bank));
       end
     end
   end
 
-  // Queue overflow seen by any bank
+  // Queue overflow seen by any bank, through a relay register a bank: the far
+  // bank's pin to this flag missed by 108 ps at the global route (trial T24)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      overflow_relay <= '0;
       overflow_seen <= 1'b0;
     end else begin
-      overflow_seen <= overflow_seen | (|bank_overflow);
+      overflow_relay <= bank_overflow;
+      overflow_seen <= overflow_seen | (|overflow_relay);
     end
   end
 
   // Row error counters
-  assign ecc_clear = clear_all | (write_strobe & (address == ADDRESS_ECC_COUNT));
+  assign ecc_clear = clear_all | write_hit[ADDRESS_ECC_COUNT];
 
   disp_saturating_counter #(
     .WIDTH     (16),
@@ -194,7 +219,7 @@ module disp_registers
   );
 
   // Protocol error counter, one event a lane
-  assign protocol_clear = clear_all | (write_strobe & (address == ADDRESS_PROTOCOL_ERROR));
+  assign protocol_clear = clear_all | write_hit[ADDRESS_PROTOCOL_ERROR];
   assign protocol_add = 2'(protocol_events[0]) + 2'(protocol_events[1]);
 
   disp_saturating_counter #(
@@ -241,7 +266,7 @@ module disp_registers
     logic       clear;
     logic [7:0] add;
 
-    assign clear = clear_all | (write_strobe & (address == 6'(32 + expert)));
+    assign clear = clear_all | write_hit[32 + expert];
     assign add = drop_held[expert];
 
     disp_saturating_counter #(

@@ -1,5 +1,7 @@
-// Segment scan of one block, five cycles after the routing phase. The two lane
-// counts are summed and clipped at the capacities sampled at the start, and each
+// Segment scan of one block, six cycles after the routing phase. The start is
+// registered once before the lane counts are sampled, so that the sample's clock
+// gates and the histograms' clear take their enable from a flop. The two lane
+// counts are summed and clipped at the capacities sampled then, and each
 // expert's clipped count, drops and padded rows go into the free table buffer. A
 // Sklansky prefix over the 32 row counts then gives each segment's start row, and
 // the table is loaded into the rank unit once the lanes are empty.
@@ -19,6 +21,7 @@ module disp_segment_scan
   input  logic [EXPERTS-1:0][7:0]           capacity,
   input  logic [EXPERTS-1:0]                expert_enable,
   output logic                              scan_start,
+  output logic                              scan_sample,
   output logic                              write_parity,
   output logic                              write_clip,
   output logic                              write_start,
@@ -71,6 +74,7 @@ module disp_segment_scan
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      scan_sample <= 1'b0;
       sample_valid <= 1'b0;
       rows_valid <= 1'b0;
       low_valid <= 1'b0;
@@ -81,7 +85,8 @@ module disp_segment_scan
       fill_parity <= 1'b1;
     end else begin
       busy <= (busy | scan_start) & ~table_loading;
-      sample_valid <= scan_start;
+      scan_sample <= scan_start;
+      sample_valid <= scan_sample;
       rows_valid <= sample_valid;
       low_valid <= rows_valid;
       high_valid <= low_valid;
@@ -97,11 +102,15 @@ module disp_segment_scan
   // The drops stand in the table buffer in the cycle after the clip
   assign drop_add = rows_valid;
 
-  // Stage 1: totals and limits. The limits are copied from the registers here,
-  // so that the clip starts from flops next to it.
+  // Stage 1: totals and limits, a cycle after the start. The lane counts stand
+  // still until the histograms clear at the same edge, since a strip phase of
+  // 64 beats follows every routing phase. The start came from the lane phases'
+  // flops through logic and reached the sample's gate copies 365 ps late at
+  // the global route (trial T24). The limits are copied from the registers
+  // here, so that the clip starts from flops next to it.
   disp_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (scan_start),
+    .enable      (scan_sample),
     .test_enable (scan_en),
     .gated_clk   (sample_gated_clk)
   );

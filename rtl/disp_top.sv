@@ -121,6 +121,7 @@ module disp_top
   logic [1:0][EXPERTS-1:0][6:0]        histogram_counts;
   logic [1:0]                          histogram_pending;
   logic                                scan_start;
+  logic                                scan_sample;
   logic                                write_parity;
   logic                                write_clip;
   logic                                write_start;
@@ -339,7 +340,7 @@ module disp_top
       .count_beat (accept_routing[lane]),
       .expert0    (lane_expert0[lane]),
       .expert1    (lane_expert1[lane]),
-      .clear      (scan_start),
+      .clear      (scan_sample),
       .counts     (histogram_counts[lane]),
       .pending    (histogram_pending[lane])
     );
@@ -360,6 +361,7 @@ module disp_top
     .capacity          (capacity),
     .expert_enable     (expert_enable),
     .scan_start        (scan_start),
+    .scan_sample       (scan_sample),
     .write_parity      (write_parity),
     .write_clip        (write_clip),
     .write_start       (write_start),

@@ -8,6 +8,9 @@ source /opt/signoff/sdc.tcl
 
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+# The tree stays as built while repair runs (clock_freeze.tcl)
+source $::env(DESIGN_DIR)/clock_freeze.tcl
+clock_freeze 1
 
 # The committed constraints again, so that port budgets count from the
 # tree's mean arrival
@@ -85,5 +88,6 @@ source $::env(DESIGN_DIR)/clock_report.tcl
 source $::env(DESIGN_DIR)/timing_report.tcl
 placed_timing_report 4_3_clock_repair
 report_design_area
+clock_freeze 0
 orfs_write_db $::env(RESULTS_DIR)/4_3_clock_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_3_clock_repair.sdc

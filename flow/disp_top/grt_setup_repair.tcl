@@ -34,6 +34,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+# The tree stays as built while repair runs (clock_freeze.tcl)
+source $::env(DESIGN_DIR)/clock_freeze.tcl
+clock_freeze 1
 
 if { ![info exists ::env(GRT_REPAIR_PASSES)] } {
   set ::env(GRT_REPAIR_PASSES) 200
@@ -79,5 +82,6 @@ source $::env(DESIGN_DIR)/timing_report.tcl
 placed_timing_report 5_1_grt_repair
 source $::env(DESIGN_DIR)/endpoint_classes.tcl
 endpoint_classes $::env(REPORTS_DIR)/5_1_grt_repair_classes.txt
+clock_freeze 0
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc

@@ -328,7 +328,50 @@ proc stage_groups {} {
     }
     lappend groups [list lane_port$lane $flops \
       [list $lane_port_x $low [expr { $lane_port_x + $width }] $high] y $keys]
+    set lane_port_east($lane) [expr { $lane_port_x + $width }]
+    set lane_span($lane) [list $low $high]
   }
+
+  # The other registers that take the lane ports in their cycle, just east of
+  # the lane port registers: the lane phases (accept, phase, protocol
+  # events), each histogram's beat register and each route store's beat
+  # register. Left free, the placer put them near the centre, and the paths
+  # from lane0_expert1 to the protocol events and from lane0_expert0 to the
+  # histogram's beat register missed by 139 and 134 ps at the global route
+  # (trial T24).
+  set flops [stage_flops u_lane_phase.]
+  foreach lane { 0 1 } {
+    foreach prefix { u_histogram.pending u_histogram.beat_ u_route_store.beat_ } {
+      lappend flops {*}[stage_flops "g_lane\[$lane\].$prefix"]
+    }
+  }
+  set low [tcl::mathfunc::min [lindex $lane_span(0) 0] [lindex $lane_span(1) 0]]
+  set high [tcl::mathfunc::max [lindex $lane_span(0) 1] [lindex $lane_span(1) 1]]
+  set west [expr { max($lane_port_east(0), $lane_port_east(1)) + 2.0 }]
+  set width [expr { max(4.0, [stage_area $flops] / ($high - $low) / 0.3) }]
+  # Each flop beside the port that feeds it, else beside its lane's valid
+  # port; synthesis numbers a lane phase's packed fields by bit, lane 0 first
+  foreach lane { 0 1 } {
+    lassign [stage_port_span "lane${lane}_valid"] valid_y
+    set valid($lane) $valid_y
+  }
+  set field_bits [dict create count 6 phase 2]
+  set keys {}
+  foreach inst $flops {
+    set name [stage_plain_name $inst]
+    set source [stage_source_port $inst]
+    if { [llength $source] == 2 } {
+      lappend keys [lindex $source 1]
+    } elseif { [regexp {^g_lane\[([01])\]} $name -> lane] } {
+      lappend keys $valid($lane)
+    } elseif { [regexp {^u_lane_phase\.([a-z_]+)\[([0-9]+)\]} $name -> field bit] } {
+      set bits [expr { [dict exists $field_bits $field] ? [dict get $field_bits $field] : 1 }]
+      lappend keys $valid([expr { min(1, $bit / $bits) }])
+    } else {
+      lappend keys [expr { ($valid(0) + $valid(1)) / 2.0 }]
+    }
+  }
+  lappend groups [list lane_input $flops [list $west $low [expr { $west + $width }] $high] y $keys]
 
   return $groups
 }
