@@ -51,10 +51,10 @@ top_place_inputs := $(top_config) $(TOP_STAMPS)/floorplan.sum flow/scripts/scan_
   flow/scripts/check_top_floorplan.tcl flow/disp_top/stage_regions.tcl \
   $(addprefix flow/disp_top/,place.tcl detail_place.tcl repair_place.tcl timing_report.tcl constraint_check.tcl)
 top_cts_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/place.sum constraints/disp_top.sdc \
-  $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl bank_clock.tcl clock_repair.tcl clock_report.tcl timing_report.tcl)
+  $(addprefix flow/disp_top/,clock_trunk.tcl clock_balance.tcl bank_clock.tcl clock_repair.tcl clock_freeze.tcl clock_report.tcl timing_report.tcl)
 top_grt_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/cts.sum \
   $(addprefix flow/disp_top/,global_route.tcl global_route_report.tcl clock_report.tcl congestion_map.tcl timing_report.tcl endpoint_classes.tcl grt_repair.tcl \
-    clock_rebalance.tcl bank_clock.tcl geometry.tcl grt_setup_repair.tcl hold_insert.tcl)
+    clock_rebalance.tcl bank_clock.tcl geometry.tcl grt_setup_repair.tcl hold_insert.tcl clock_freeze.tcl)
 top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
 top_final_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/route.sum $(BANK_GDS) \
   $(addprefix flow/disp_top/,final_report.tcl final_timing.tcl clock_report.tcl)

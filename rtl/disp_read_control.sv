@@ -22,11 +22,11 @@ module disp_read_control
   input  logic                                 read_first,
   input  logic                                 read_table,
   output logic                                 release_accept,
-  output logic                                 west_request_valid,
+  output logic [BANKS/2-1:0]                   west_request_valid,
   output logic                                 west_request_release,
   output logic                                 west_request_half,
   output logic [ROW_BITS-1:0]                  west_request_row,
-  output logic                                 east_request_valid,
+  output logic [BANKS/2-1:0]                   east_request_valid,
   output logic                                 east_request_release,
   output logic                                 east_request_half,
   output logic [ROW_BITS-1:0]                  east_request_row,
@@ -84,11 +84,15 @@ module disp_read_control
 
   // E0 request register for columns 2 and 3, at the east end. Both request
   // registers are kept, because synthesis would otherwise merge the two copies.
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      east_request_valid <= 1'b0;
-    end else begin
-      east_request_valid <= accept & bank_op;
+  // The valid flag has a copy for each bank and its read relay: one flag for
+  // four banks missed by 78 ps at bank 0's pin at the global route (trial T24).
+  for (genvar bank = 0; bank < BANKS / 2; bank++) begin : g_east_valid
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        east_request_valid[bank] <= 1'b0;
+      end else begin
+        east_request_valid[bank] <= accept & bank_op;
+      end
     end
   end
 
@@ -108,11 +112,13 @@ module disp_read_control
   // E0 request register for columns 0 and 1, a copy placed near the spine's
   // centre, so that the broadcast to column 0 is about 285 um instead of 575 um
   // from the east end
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      west_request_valid <= 1'b0;
-    end else begin
-      west_request_valid <= accept & bank_op;
+  for (genvar bank = 0; bank < BANKS / 2; bank++) begin : g_west_valid
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        west_request_valid[bank] <= 1'b0;
+      end else begin
+        west_request_valid[bank] <= accept & bank_op;
+      end
     end
   end
 

@@ -2,9 +2,10 @@
 // registered once before the lane counts are sampled, so that the sample's clock
 // gates and the histograms' clear take their enable from a flop. The two lane
 // counts are summed and clipped at the capacities sampled then, and each
-// expert's clipped count, drops and padded rows go into the free table buffer. A
-// Sklansky prefix over the 32 row counts then gives each segment's start row, and
-// the table is loaded into the rank unit once the lanes are empty.
+// expert's clipped count, drops and padded rows are registered before they go
+// into the free table buffer. A Sklansky prefix over the 32 row counts then
+// gives each segment's start row, and the table is loaded into the rank unit
+// once the lanes are empty.
 module disp_segment_scan
   import disp_pkg::*;
 (
@@ -49,7 +50,10 @@ module disp_segment_scan
   logic [EXPERTS-1:0][7:0]           limit;
   logic [EXPERTS-1:0][7:0]           held_limit;
   logic                              sample_gated_clk;
-  logic [PREFIX-1:0][4:0]            held_rows;
+  logic [EXPERTS-1:0][7:0]           clip_count;
+  logic [EXPERTS-1:0][7:0]           clip_dropped;
+  logic [EXPERTS-1:0][4:0]           clip_rows;
+  logic [EXPERTS-1:0][4:0]           held_rows;
   logic                              rows_gated_clk;
   logic [PREFIX-1:0][ROW_BITS-1:0]   level0;
   logic [PREFIX-1:0][ROW_BITS-1:0]   level1;
@@ -67,7 +71,7 @@ module disp_segment_scan
   assign scan_start = ~busy & routing_done & ~histogram_pending & buffer_free[write_parity];
 
   // Control
-  assign write_clip = sample_valid;
+  assign write_clip = rows_valid;
   assign write_start = high_valid;
   assign table_loading = (write_start | load_pending) & lanes_empty;
 
@@ -99,8 +103,8 @@ module disp_segment_scan
     end
   end
 
-  // The drops stand in the table buffer in the cycle after the clip
-  assign drop_add = rows_valid;
+  // The drops stand in the table buffer in the cycle after they are written
+  assign drop_add = low_valid;
 
   // Stage 1: totals and limits, a cycle after the start. The lane counts stand
   // still until the histograms clear at the same edge, since a strip phase of
@@ -124,8 +128,10 @@ module disp_segment_scan
     end
   end
 
-  // Stage 2: clip and pad, written straight into the table buffer. Both
-  // candidates are padded beside the compare, which then only selects.
+  // Stage 2: clip and pad into registers, which the table buffer takes at the
+  // next edge. Written straight into the buffer, the clip missed by 115 ps at
+  // the global route (trial T24). Both candidates are padded beside the
+  // compare, which then only selects.
   for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_clip
     logic       over;
     logic [4:0] total_rows;
@@ -134,9 +140,9 @@ module disp_segment_scan
     assign over = total[expert] > held_limit[expert];
     assign total_rows = total[expert][7:3] + 5'(|total[expert][2:0]);
     assign limit_rows = held_limit[expert][7:3] + 5'(|held_limit[expert][2:0]);
-    assign clipped[expert] = over ? held_limit[expert] : total[expert];
-    assign dropped[expert] = over ? total[expert] - held_limit[expert] : 8'd0;
-    assign rows[expert] = over ? limit_rows : total_rows;
+    assign clip_count[expert] = over ? held_limit[expert] : total[expert];
+    assign clip_dropped[expert] = over ? total[expert] - held_limit[expert] : 8'd0;
+    assign clip_rows[expert] = over ? limit_rows : total_rows;
   end
 
   disp_clock_gate u_rows_gate (
@@ -147,8 +153,12 @@ module disp_segment_scan
   );
 
   always_ff @(posedge rows_gated_clk) begin
-    held_rows <= rows[PREFIX-1:0];
+    clipped <= clip_count;
+    dropped <= clip_dropped;
+    held_rows <= clip_rows;
   end
+
+  assign rows = held_rows;
 
   // Stage 3: prefix levels over pairs and fours
   for (genvar expert = 0; expert < PREFIX; expert++) begin : g_low

@@ -1,8 +1,9 @@
 // Segment-table buffers, one per block parity. The scan writes a buffer's clipped
-// counts, drops and rows in one edge and its start rows three edges later. The
-// buffer of the block being filled goes to the rank unit and the scanned buffer's
-// drops to the counters. A table read's word is registered here, one edge before
-// the collection register at the east end takes it.
+// counts, drops and rows in one edge and its start rows later. When a table is
+// loaded, its counts and start rows are copied into the fill table, which the
+// rank unit reads until the next load. The scanned buffer's drops go to the
+// counters. A table read's word is registered here, one edge before the
+// collection register at the east end takes it.
 module disp_segment_table
   import disp_pkg::*;
 (
@@ -15,7 +16,7 @@ module disp_segment_table
   input  logic [EXPERTS-1:0][7:0]           dropped,
   input  logic [EXPERTS-1:0][4:0]           rows,
   input  logic [EXPERTS-1:0][ROW_BITS-1:0]  start,
-  input  logic                              fill_parity,
+  input  logic                              table_loading,
   output logic [EXPERTS-1:0][7:0]           fill_count,
   output logic [EXPERTS-1:0][ROW_BITS-1:0]  fill_start,
   input  logic                              read_valid,
@@ -35,6 +36,7 @@ module disp_segment_table
   logic                                    read_select;
   logic                                    read_gated_clk;
   logic [EXPERTS-1:0][ENTRY_BITS-1:0]      read_entry;
+  logic                                    fill_gated_clk;
 
   // Buffers, each field group on its own gate
   for (genvar parity = 0; parity < 2; parity++) begin : g_buffer
@@ -83,9 +85,28 @@ module disp_segment_table
     end
   end
 
-  // Rank unit and counter sides
-  assign fill_count = fill_parity ? table_clipped[1] : table_clipped[0];
-  assign fill_start = fill_parity ? table_start[1] : table_start[0];
+  // Fill table for the rank unit, copied from the scanned buffer as it is
+  // loaded. Its start rows may be written at that same edge, so they come from
+  // the scan then. Selected by the filling parity behind a fanout tree, the
+  // table ran into the rank unit's row sums and the crossbar's row fields and
+  // missed by 67 ps at the global route (trial T24).
+  disp_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (table_loading),
+    .test_enable (scan_en),
+    .gated_clk   (fill_gated_clk)
+  );
+
+  always_ff @(posedge fill_gated_clk) begin
+    fill_count <= write_parity ? table_clipped[1] : table_clipped[0];
+    if (write_start) begin
+      fill_start <= start;
+    end else begin
+      fill_start <= write_parity ? table_start[1] : table_start[0];
+    end
+  end
+
+  // Counter side
   assign scan_dropped = write_parity ? table_dropped[1] : table_dropped[0];
 
   // Table word register. The read control sends the table read and its parity

@@ -162,16 +162,16 @@ module disp_top
   logic [BUSES*BUS_BITS-1:0]           crossbar_bus;
   logic                                crossbar_half;
   logic [BUSES*BUS_BITS-1:0]           west_bus;
-  logic                                west_half;
+  logic [BANKS/2-1:0]                  west_half;
   logic [BUSES*BUS_BITS-1:0]           east_bus;
-  logic                                east_half;
+  logic [BANKS/2-1:0]                  east_half;
 
   // Read path and banks
-  logic                                rq_west_valid;
+  logic [BANKS/2-1:0]                  rq_west_valid;
   logic                                rq_west_release;
   logic                                rq_west_half;
   logic [ROW_BITS-1:0]                 rq_west_row;
-  logic                                rq_east_valid;
+  logic [BANKS/2-1:0]                  rq_east_valid;
   logic                                rq_east_release;
   logic                                rq_east_half;
   logic [ROW_BITS-1:0]                 rq_east_row;
@@ -376,22 +376,22 @@ module disp_top
   );
 
   disp_segment_table u_segment_table (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_parity (write_parity),
-    .write_clip   (write_clip),
-    .write_start  (write_start),
-    .clipped      (scan_clipped),
-    .dropped      (scan_dropped),
-    .rows         (scan_rows),
-    .start        (scan_start_row),
-    .fill_parity  (fill_table),
-    .fill_count   (table_count),
-    .fill_start   (table_start),
-    .read_valid   (table_read),
-    .read_parity  (table_parity),
-    .read_word    (table_word),
-    .scan_dropped (block_dropped)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_parity  (write_parity),
+    .write_clip    (write_clip),
+    .write_start   (write_start),
+    .clipped       (scan_clipped),
+    .dropped       (scan_dropped),
+    .rows          (scan_rows),
+    .start         (scan_start_row),
+    .table_loading (table_loading),
+    .fill_count    (table_count),
+    .fill_start    (table_start),
+    .read_valid    (table_read),
+    .read_parity   (table_parity),
+    .read_word     (table_word),
+    .scan_dropped  (block_dropped)
   );
 
   // Rank unit
@@ -535,8 +535,8 @@ module disp_top
     .scan_out       (bank_scan_out[0]),
     .bank_id        (3'd0),
     .wr_bus         (west_bus),
-    .wr_half        (west_half),
-    .rq_valid       (rq_west_valid),
+    .wr_half        (west_half[0]),
+    .rq_valid       (rq_west_valid[0]),
     .rq_release     (rq_west_release),
     .rq_half        (rq_west_half),
     .rq_row         (rq_west_row),
@@ -560,8 +560,8 @@ module disp_top
     .scan_out       (bank_scan_out[1]),
     .bank_id        (3'd1),
     .wr_bus         (west_bus),
-    .wr_half        (west_half),
-    .rq_valid       (rq_west_valid),
+    .wr_half        (west_half[1]),
+    .rq_valid       (rq_west_valid[1]),
     .rq_release     (rq_west_release),
     .rq_half        (rq_west_half),
     .rq_row         (rq_west_row),
@@ -585,8 +585,8 @@ module disp_top
     .scan_out       (bank_scan_out[2]),
     .bank_id        (3'd2),
     .wr_bus         (west_bus),
-    .wr_half        (west_half),
-    .rq_valid       (rq_west_valid),
+    .wr_half        (west_half[2]),
+    .rq_valid       (rq_west_valid[2]),
     .rq_release     (rq_west_release),
     .rq_half        (rq_west_half),
     .rq_row         (rq_west_row),
@@ -610,8 +610,8 @@ module disp_top
     .scan_out       (bank_scan_out[3]),
     .bank_id        (3'd3),
     .wr_bus         (west_bus),
-    .wr_half        (west_half),
-    .rq_valid       (rq_west_valid),
+    .wr_half        (west_half[3]),
+    .rq_valid       (rq_west_valid[3]),
     .rq_release     (rq_west_release),
     .rq_half        (rq_west_half),
     .rq_row         (rq_west_row),
@@ -635,8 +635,8 @@ module disp_top
     .scan_out       (bank_scan_out[4]),
     .bank_id        (3'd4),
     .wr_bus         (east_bus),
-    .wr_half        (east_half),
-    .rq_valid       (rq_east_valid),
+    .wr_half        (east_half[0]),
+    .rq_valid       (rq_east_valid[0]),
     .rq_release     (rq_east_release),
     .rq_half        (rq_east_half),
     .rq_row         (rq_east_row),
@@ -660,8 +660,8 @@ module disp_top
     .scan_out       (bank_scan_out[5]),
     .bank_id        (3'd5),
     .wr_bus         (east_bus),
-    .wr_half        (east_half),
-    .rq_valid       (rq_east_valid),
+    .wr_half        (east_half[1]),
+    .rq_valid       (rq_east_valid[1]),
     .rq_release     (rq_east_release),
     .rq_half        (rq_east_half),
     .rq_row         (rq_east_row),
@@ -685,8 +685,8 @@ module disp_top
     .scan_out       (bank_scan_out[6]),
     .bank_id        (3'd6),
     .wr_bus         (east_bus),
-    .wr_half        (east_half),
-    .rq_valid       (rq_east_valid),
+    .wr_half        (east_half[2]),
+    .rq_valid       (rq_east_valid[2]),
     .rq_release     (rq_east_release),
     .rq_half        (rq_east_half),
     .rq_row         (rq_east_row),
@@ -710,8 +710,8 @@ module disp_top
     .scan_out       (bank_scan_out[7]),
     .bank_id        (3'd7),
     .wr_bus         (east_bus),
-    .wr_half        (east_half),
-    .rq_valid       (rq_east_valid),
+    .wr_half        (east_half[3]),
+    .rq_valid       (rq_east_valid[3]),
     .rq_release     (rq_east_release),
     .rq_half        (rq_east_half),
     .rq_row         (rq_east_row),
@@ -729,7 +729,7 @@ module disp_top
 
   // Read relays, one on each bank's return, each following the request copy
   // that its own bank receives
-  assign bank_rq_valid = {{(BANKS / 2){rq_east_valid}}, {(BANKS / 2){rq_west_valid}}};
+  assign bank_rq_valid = {rq_east_valid, rq_west_valid};
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_relay
     disp_read_relay u_read_relay (

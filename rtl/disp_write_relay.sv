@@ -1,7 +1,9 @@
 // Relay register of the four write buses and the half bit for one half of the
 // spine. It stands between the crossbar register at the centre and its four banks,
 // so that no bus crosses more than about half the spine in one cycle. Each bus
-// payload loads only when that bus carries a write.
+// payload loads only when that bus carries a write. The half bit has a copy for
+// each bank, since one flop for four banks missed by 57 ps at bank 6's pin at
+// the global route (trial T24).
 module disp_write_relay
   import disp_pkg::*;
 (
@@ -11,7 +13,7 @@ module disp_write_relay
   input  logic [BUSES*BUS_BITS-1:0] crossbar_bus,
   input  logic                      crossbar_half,
   output logic [BUSES*BUS_BITS-1:0] wr_bus,
-  output logic                      wr_half
+  output logic [BANKS/2-1:0]        wr_half
 );
 
   localparam int PAYLOAD_BITS = BUS_BITS - BUS_BANK_LSB;
@@ -22,12 +24,20 @@ module disp_write_relay
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= '0;
-      wr_half <= 1'b0;
     end else begin
       for (int bus = 0; bus < BUSES; bus++) begin
         bus_valid[bus] <= crossbar_bus[BUS_BITS*bus + BUS_VALID];
       end
-      wr_half <= crossbar_half;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS / 2; bank++) begin : g_half
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_half[bank] <= 1'b0;
+      end else begin
+        wr_half[bank] <= crossbar_half;
+      end
     end
   end
 
