@@ -135,3 +135,77 @@ After the reset copies and the read control's registered selects
 cycle ahead) caught 30 of 30 mutants over all modules and 18 of 20 in control logic. The two
 survivors are mutants 92 and 100, analysed above; the draw has no mutant in the changed lines that
 survived.
+
+Clipping at large capacities
+----------------------------
+
+``signoff run signoff/disp_top.toml --only mutants`` on commit 2d29976 left one general survivor
+beside the two control survivors analysed above (numbered 93 and 109 in this draw, while the tool now
+sets aside mutant 100 by its rule):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 586 s
+         note: survivor 18 (all): rtl/disp_segment_scan.sv:143: u_segment_scan.held_limit[44] stuck at 0 in 'over ? held_limit[expert] : total[expert]', in the logic of u_segment_scan.clip_count (Yosys's $mux, pin B, bit 4 of 8)
+
+The mutant clears the 16 bit of expert 5's capacity where the scan takes the capacity as the clipped
+count. The capacity run clipped every expert at 1 to 6, and expert 5 at random capacities in the
+mixed blocks, but never at a capacity with that bit set. Clipping at 64 or more takes more than 64
+assignments to one expert out of the 256 of a block, so only experts 0 and 3 of the worked example
+(45 and 100) had been clipped that high.
+
+The capacity run now sends sixteen more blocks of one strip each. Every token of block i names
+experts 2i and 2i + 1, which gives each of them 128 assignments, and expert e is clipped at
+127 - (e mod 8). Every capacity from 120 to 127 has the bits of 8 to 64 set, so together with the
+small capacities each expert is clipped at a capacity with each bit from 1 to 64 set, and the padding
+of these segments takes every value from 0 to 7 slots. The bench's model checks the table, all 64
+rows with their padding zeros, and the drop counts, as for every other block. Only the block's own
+two experts have assignments, so each CAPACITY register is written once ahead of its two blocks, and
+the run does not wait for a block to start before the next write.
+
+We applied the mutant by hand to a scratch copy of the RTL. The old bench passed all twelve runs on
+it. The new capacity run failed with 34 errors, the first of them:
+
+.. code-block:: text
+
+   error: capacity cycle 10995: table response (request of cycle 10988, strip 42 = block 23 strip 0): word 5 is 0410066a, expected 0410067a
+
+That is a clipped count of 106 instead of 122, and rows 29 and 30 of the block then read as zeros.
+On the same scratch copy we cleared each bit of each expert's capacity in that select in turn (256
+cases) and ran the capacity run alone. The old run caught 102 of them and the new one 224. The 32
+left are bit 7 of every expert. A count never exceeds 128 and a capacity above 128 is taken as 128,
+so that bit never limits a clipped count, and no input can show it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - general mutants
+     - control mutants
+     - capacity run
+     - twelve runs, one core
+   * - before
+     - 29 of 30
+     - 18 of 20
+     - 13,861 cycles, 0.21 s
+     - 4.7 s
+   * - after
+     - 30 of 30
+     - 18 of 20
+     - 16,028 cycles, 0.25 s
+     - 4.7 s
+
+The sign-off run on the new bench gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 25 s
+   PASS  coverage     3 of 3 items passed, 37 s
+   PASS  mutants      2 of 2 items passed, 571 s
+         note: survivor 93 (control): rtl/disp_segment_scan.sv:79: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_segment_scan.load_pending
+         note: survivor 109 (control): rtl/disp_bank.sv:95: u_bank3.bank_rst_n stuck at 1 in 'if (!bank_rst_n) begin', in the logic of u_bank3.request_valid
+
+Coverage stands at 99.2% of lines and 98.0% of branches. Sign-off's ``rtl_simulation_s`` gave 6.4 s
+against 8.4 s before, a difference that follows the machine's load, so the table gives the runs timed
+one after another on one core. Gate-level runs were not made.

@@ -2545,6 +2545,7 @@ module disp_tb;
       int choices [14];
       int cleared;
       logic [31:0] result;
+      logic [31:0] capacity_word;
       bit aborted;
       bit core_reset;
       read_mode = READ_ALL;
@@ -2592,6 +2593,26 @@ module disp_tb;
           set_pair(block, position, (position / 2 * 2 + 2 * index) % EXPERTS, (position / 2 * 2 + 2 * index + 1) % EXPERTS);
         end
         push_block(block, 2);
+        previous = block;
+      end
+
+      // Experts 2i and 2i+1 take every token of the i-th block and are clipped
+      // at 127 - (e mod 8), so each capacity bit from 8 to 64 limits a clipped
+      // count. Only those two experts have assignments, so the next CAPACITY
+      // register can be written while earlier blocks are still in flight.
+      wait_block_started(previous);
+      for (int index = 0; index < EXPERTS / 2; index++) begin
+        if (index % 2 == 0) begin
+          for (int field = 0; field < 4; field++) begin
+            capacity_word[8*field +: 8] = 8'(127 - (2 * index + field) % 8);
+          end
+          write_register(ADDRESS_CAPACITY + index / 2, capacity_word);
+        end
+        block = new_block();
+        for (int position = 0; position < TOKENS; position++) begin
+          set_pair(block, position, 2 * index + position % 2, 2 * index + 1 - position % 2);
+        end
+        push_block(block, 1);
         previous = block;
       end
 
