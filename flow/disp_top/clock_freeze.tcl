@@ -3,9 +3,11 @@
 # clock buffers on it to faster threshold voltages: in trial T24's global-route
 # repair the trunk and the east branch went from R to SL cells while the west
 # branch stayed, which moved the east registers about 90 ps earlier than the
-# tree was built for. The tree's buffers, gates and nets are dont_touch while
-# repair runs and free again before the database is written, so that the
-# clock rebalance of the later stages can still edit them.
+# tree was built for. The tree's buffers and nets are dont_touch while repair
+# runs and free again before the database is written, so that the clock
+# rebalance of the later stages can still edit them. The clock gates stay
+# free, since repair buffers their enable nets (RSZ-3006 on a dont_touch
+# gate), and no other gate may replace them (ICG* is dont_use).
 
 # Buffers, inverters and clock gates driven from the clock ports, down to the
 # registers and the banks' clock pins
@@ -55,7 +57,9 @@ proc clock_network {} {
 proc clock_freeze { on } {
   lassign [clock_network] insts nets
   foreach inst $insts {
-    $inst setDoNotTouch $on
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch $on
+    }
   }
   foreach net $nets {
     $net setDoNotTouch $on
