@@ -24,8 +24,9 @@ module disp_segment_scan
   output logic                              scan_start,
   output logic                              scan_sample,
   output logic                              write_parity,
-  output logic                              write_clip,
+  output logic [1:0]                        clip_write,
   output logic                              write_start,
+  output logic [1:0]                        start_write,
   output logic [EXPERTS-1:0][7:0]           clipped,
   output logic [EXPERTS-1:0][7:0]           dropped,
   output logic [EXPERTS-1:0][4:0]           rows,
@@ -70,8 +71,10 @@ module disp_segment_scan
   assign buffer_free = ~(table_busy | table_reading);
   assign scan_start = ~busy & routing_done & ~histogram_pending & buffer_free[write_parity];
 
-  // Control
-  assign write_clip = rows_valid;
+  // Control. Each buffer's writes are flagged a cycle ahead with the parity,
+  // so that the buffers' clock gates take their enables from flops: the parity
+  // also selects the fill table, and through its fanout tree the enables missed
+  // by 183 ps after the tree (trial T26).
   assign write_start = high_valid;
   assign table_loading = (write_start | load_pending) & lanes_empty;
 
@@ -79,6 +82,8 @@ module disp_segment_scan
     if (!rst_n) begin
       busy <= 1'b0;
       scan_sample <= 1'b0;
+      clip_write <= '0;
+      start_write <= '0;
       sample_valid <= 1'b0;
       rows_valid <= 1'b0;
       low_valid <= 1'b0;
@@ -95,6 +100,10 @@ module disp_segment_scan
       low_valid <= rows_valid;
       high_valid <= low_valid;
       load_pending <= (write_start | load_pending) & ~lanes_empty;
+      for (int parity = 0; parity < 2; parity++) begin
+        clip_write[parity] <= sample_valid & (write_parity == 1'(parity));
+        start_write[parity] <= low_valid & (write_parity == 1'(parity));
+      end
       table_load <= table_loading;
       if (table_loading) begin
         write_parity <= ~write_parity;

@@ -10,8 +10,9 @@ module disp_segment_table
   input  logic                              clk,
   input  logic                              scan_en,
   input  logic                              write_parity,
-  input  logic                              write_clip,
+  input  logic [1:0]                        clip_write,
   input  logic                              write_start,
+  input  logic [1:0]                        start_write,
   input  logic [EXPERTS-1:0][7:0]           clipped,
   input  logic [EXPERTS-1:0][7:0]           dropped,
   input  logic [EXPERTS-1:0][4:0]           rows,
@@ -49,8 +50,8 @@ module disp_segment_table
     logic [EXPERTS-1:0][4:0]          buffer_rows;
     logic [EXPERTS-1:0][ROW_BITS-1:0] buffer_start;
 
-    assign clip_load = write_clip & (write_parity == 1'(parity));
-    assign start_load = write_start & (write_parity == 1'(parity));
+    assign clip_load = clip_write[parity];
+    assign start_load = start_write[parity];
 
     disp_clock_gate u_clip_gate (
       .clk         (clk),

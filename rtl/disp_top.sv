@@ -67,7 +67,8 @@ module disp_top
   localparam int RST_READ_CONTROL = 11;
   localparam int RST_REG_BRIDGE = 12;
   localparam int RST_REGISTERS = 13;
-  localparam int RST_UNITS = 14;
+  localparam int RST_DROP_COUNTERS = 14;
+  localparam int RST_UNITS = 15;
 
   logic                                core_sync_rst_n;
   logic [3:0]                          column_rst_n;
@@ -123,7 +124,8 @@ module disp_top
   logic                                scan_start;
   logic                                scan_sample;
   logic                                write_parity;
-  logic                                write_clip;
+  logic [1:0]                          clip_write;
+  logic [1:0]                          start_write;
   logic                                write_start;
   logic [EXPERTS-1:0][7:0]             scan_clipped;
   logic [EXPERTS-1:0][7:0]             scan_dropped;
@@ -363,8 +365,9 @@ module disp_top
     .scan_start        (scan_start),
     .scan_sample       (scan_sample),
     .write_parity      (write_parity),
-    .write_clip        (write_clip),
+    .clip_write        (clip_write),
     .write_start       (write_start),
+    .start_write       (start_write),
     .clipped           (scan_clipped),
     .dropped           (scan_dropped),
     .rows              (scan_rows),
@@ -379,8 +382,9 @@ module disp_top
     .clk           (clk),
     .scan_en       (scan_en),
     .write_parity  (write_parity),
-    .write_clip    (write_clip),
+    .clip_write    (clip_write),
     .write_start   (write_start),
+    .start_write   (start_write),
     .clipped       (scan_clipped),
     .dropped       (scan_dropped),
     .rows          (scan_rows),
@@ -775,6 +779,7 @@ module disp_top
   disp_registers u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n[RST_REGISTERS]),
+    .counter_rst_n   (core_rst_n[RST_DROP_COUNTERS]),
     .scan_en         (scan_en),
     .access          (register_access),
     .write           (register_write),
