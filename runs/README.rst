@@ -400,13 +400,31 @@ typical-only views and are estimates.
      -
    * - T24
      - top
-     - global route with repair (Revision 1, this state)
+     - global route with repair (Revision 1)
      - -139.2
      - -77,172
      - -85.6
      - 9
      -
      - 18,255 um2 standard cells after the tree
+   * - T25
+     - top
+     - global route with repair (Revision 1, register writes, scan sample, lane input registers, clock held in repair)
+     - -172.3
+     - -84,465
+     - -34.4
+     - 5
+     -
+     - 18,209 um2 standard cells after the tree
+   * - T26
+     - top
+     - global route with repair (T25 and the fill table copy, clip register, bank copies of the request valid and write half)
+     - -84.7
+     - -15,872
+     - -23.0
+     - 6
+     -
+     - 18,735 um2 standard cells after the tree
    * - S12
      - bank
      - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)
@@ -420,4 +438,4 @@ typical-only views and are estimates.
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
 ``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
-``top_revision1.rst`` (Revision 1: trials T21-ck, T22 and T23), ``protocol_models.rst`` and ``bench_mutants.rst``.
+``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T26), ``protocol_models.rst`` and ``bench_mutants.rst``.

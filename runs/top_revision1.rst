@@ -364,3 +364,148 @@ T24 was not detail-routed. Next, in the order of their effect: the gate copies' 
 from logic (register the scan's start and the lanes' phase enables a cycle ahead, as the route store's
 was in run T10), the rank loop (trial R1 above), the hold endpoints without setup slack, which share
 their registers with the rank loop, and the half control's release path (R16).
+
+Trials T25 and T26: enables from flops, the lane inputs' region and a clock held in repair
+-----------------------------------------------------------------------------------------
+
+Both start from T24's global-route report. T25 is the RTL of commit 8e9d94a with the flow of commit
+70fd1e0, and T26 adds the RTL of commit b10f09d. Each change names its class in T24's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - class in T24 (worst ps)
+     - trial
+   * - register writes from a registered address match, one edge after the access
+     - gate copies' enables from ``u_reg_bridge.address`` (-364.9 before repair)
+     - T25
+   * - the scan's start registered once (``scan_sample``) before the sample gates and the
+       histograms' clear
+     - gate copies' enables from ``u_lane_phase.lane_done`` through the scan's start
+     - T25
+   * - a relay register for each bank's overflow flag
+     - ``u_registers.overflow_seen`` from ``u_bank1`` (-108.3)
+     - T25
+   * - the lane phases and the histograms' and route stores' beat registers fixed beside the lane
+       port registers (group ``lane_input``)
+     - ``lane0_expert1`` to ``u_lane_phase.protocol_events`` (-139.2), ``lane0_expert0`` to the
+       histogram's beat register (-133.7)
+     - T25
+   * - the clock tree's buffers and nets dont_touch while repair runs
+     - see below
+     - T25
+   * - the fill table copied at each table load instead of selected by the fill parity
+     - ``u_segment_scan.fill_parity`` to ``u_crossbar.g_bus[3].bus_row[3]`` (-66.9)
+     - T26
+   * - the clip registered in the scan before the table buffer takes it
+     - ``held_limit`` to ``buffer_dropped`` (-114.8)
+     - T26
+   * - a request valid flag and a write half bit for each bank
+     - ``rq_valid`` (-78.3) and ``wr_half`` (-56.6) at the bank pins
+     - T26
+
+T24's repair had changed the tree. repair_timing counts the clock path to an input port's reference
+pin into the data arrival, and it swapped the trunk's and the east branch's buffers from R to SL while
+the west branch kept R cells, so that the east registers came about 90 ps earlier than the tree was
+built for. Before repair the protocol flag's capture clock ran through ``clk_trunk_buffer0``
+(BUFx12f_ASAP7_75t_R); after it, through the same buffer as BUFx12f_ASAP7_75t_SL. The tree stage and
+the global-route repair now hold the tree's buffers and nets (``flow/disp_top/clock_freeze.tcl``,
+7,318 cells found in T26, the clock gates among them left free) and free them before the database is
+written. Holding the gates too stopped repair_design on a gate copy's enable net::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_registers.g_capacity\[3\].load
+
+T25 was first started by ``make top-grt`` in the checkout's own build folder. After its placement the
+T26 RTL was committed in the same checkout, and the restarted make began to synthesize it, so it was
+stopped. T25's placement was kept (its netlist and databases up to ``3_place.odb`` were untouched),
+and its tree and global-route stages ran outside make with the flow scripts of commit 70fd1e0, as T22's
+had. T26 is ``make top-grt`` of a checkout of that commit in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (SS, 888 ps)
+     - T24
+     - T25
+     - T26
+   * - after placement and its repair
+     - -22.8 ps
+     - -20.7 ps (TNS -3.5 ns)
+     - -5.2 ps (TNS -0.03 ns)
+   * - after the tree
+     - -199.8 ps
+     - -149.5 ps (TNS -91 ns)
+     - -142.6 ps (TNS -42 ns)
+   * - port registers from the mean after the tree, SS
+     - -36.9 / +22.1 ps
+     - -31.5 / +14.6 ps
+     - -87.7 / +25.1 ps
+   * - global route before repair
+     - -364.9 ps
+     - -214.2 ps (TNS -141 ns)
+     - -191.2 ps (TNS -82 ns)
+   * - global route after three rounds of repair
+     - -139.2 ps (TNS -77 ns)
+     - -172.3 ps (TNS -84 ns)
+     - -84.7 ps (TNS -16 ns)
+   * - hold after repair, FF
+     - -85.6 ps, 8,215 buffers
+     - -34.4 ps, 4,415 buffers
+     - -23.0 ps, 4,236 buffers
+   * - hold endpoints without setup slack
+     - 252
+     - 134
+     - 39
+   * - overflow, wire
+     - 9, 4,231 mm
+     - 5, 4,239 mm
+     - 6, 4,262 mm
+   * - cells after the tree
+     - 107,408
+     - 106,629
+     - 108,611
+
+The gate copies' enables are no longer the leading class, and hold repair needs half the buffers,
+since the tree that hold is repaired against is the tree that was built. T25's repair stalled at
+-165.2 ps over all three rounds on the half control and the rank unit, where T26's moved from -127.9
+to -84.4 ps. T26's classes after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst ps
+   * - half control (``rd_req_valid`` to ``half_state``, the release path of R16)
+     - 27
+     - -84.7
+   * - lane phases (``lane0_valid`` to ``u_lane_phase.count``)
+     - 11
+     - -69.2
+   * - lane heads (the lane port's ``word_valid`` into the head select)
+     - 199
+     - -66.6
+   * - bank pins: ``rst_n`` from the column reset registers, ``inject_bit1``
+     - 5
+     - -62.9
+   * - segment scan
+     - 90
+     - -51.7
+   * - rank unit
+     - 411
+     - -38.8
+   * - gate copies' enables, register file, crossbar, read control
+     - 93
+     - -31.3
+
+After T26's tree, the buffer writes' gate enables came from the write parity through the fill table's
+select tree (-183.3 ps at ``clk_leaf_copy_2774``) and the drop counters' enables from the register
+file's reset (-136.4 ps); commit be554f8's RTL flags each buffer's writes a cycle ahead and gives the
+drop counters a reset register of their own (trial T27). Some port registers of T26 stand 87.7 ps
+before the mean after the tree, against R6's 44.4 ps, and the lane phases' paths from ``lane0_valid``
+are the class that shows it.
+
+T26 is the first Revision 1 layout to be detail-routed, at -84.7 ps rather than the -30 ps that the
+closure plan asks for at the global route, to measure the routed correlation and to have a routed
+database for the ECO stage and the hand-off scripts.
