@@ -9,6 +9,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/disp_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/disp_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VIEWS = $(TOP_WORK)/views
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/disp_top/eco
 
 # The platform sets DONT_USE_CELLS itself, so only the command line adds to it.
 # DFFHQx4 has no scan twin. Synthesis maps no SLVT and no scan flops; repair
@@ -58,10 +59,12 @@ top_grt_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/cts.sum \
 top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
 top_final_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/route.sum $(BANK_GDS) \
   $(addprefix flow/disp_top/,final_report.tcl final_timing.tcl clock_report.tcl)
-top_views_inputs := $(TOP_STAMPS)/final.sum constraints/disp_top.sdc flow/disp_top/views.tcl
+top_eco_inputs := $(TOP_STAMPS)/final.sum $(top_route_config) constraints/disp_top.sdc \
+  flow/disp_top/eco_timing.tcl flow/disp_top/clock_freeze.tcl flow/disp_top/global_route.tcl
+top_views_inputs := $(TOP_STAMPS)/eco.sum constraints/disp_top.sdc flow/disp_top/views.tcl
 top_image_inputs := $(TOP_STAMPS)/final.sum flow/disp_top/layout_image.tcl flow/disp_top/layout_image.py
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-views
 .PHONY: top-check top-congestion top-image top-placed-image top-clean top-ir-probe
 
 top-synth: $(TOP_STAMPS)/synth.done
@@ -71,6 +74,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-views: $(TOP_STAMPS)/views.done
 top-image: $(TOP_STAMPS)/image.done
 
@@ -155,19 +159,32 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
 	$(TOP_FLOW) do-gds
 	touch $@
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for
-# each corner, one corner a session
-$(TOP_STAMPS)/views.sum: $(TOP_STAMPS)/final.done FORCE
+# Timing ECO on the routed database, as a flow variant of its own, with its
+# own final report and GDS
+TOP_ECO = $(TOP_FLOW) FLOW_VARIANT=eco
+
+$(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/final.done FORCE
+	$(call content_stamp,$(top_eco_inputs),$(TOP_DONT_USE))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(TOP_ECO) do-6_report
+	$(TOP_ECO) do-gds
+	touch $@
+
+# Hand-off views of the ECO database: GDS, abstract LEF, netlist, SDC, and
+# Liberty and SPEF for each corner, one corner a session
+$(TOP_STAMPS)/views.sum: $(TOP_STAMPS)/eco.done FORCE
 	$(call content_stamp,$(top_views_inputs),)
 
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.sum
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
-	  $(TOP_FLOW) run CORNERS=$$corner TOP_VIEWS=$(TOP_VIEWS) \
+	  $(TOP_ECO) run CORNERS=$$corner TOP_VIEWS=$(TOP_VIEWS) \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/disp_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/disp_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/disp_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/disp_top.v
 	cp $(TOP_ROOT)/constraints/disp_top.sdc $(TOP_VIEWS)/disp_top.sdc
 	ls -l $(TOP_VIEWS)
 	touch $@

@@ -4,13 +4,14 @@ design = "designs/disp_top.json"
 patience = 4
 
 # CI points these at the placed bank's abstract: -D bank_views=build/disp_bank/placed_views
-# A trial layout in another build folder: -D top_results=FOLDER
+# The routed database is the timing ECO's (make top-eco). A trial layout in
+# another build folder: -D top_results=FOLDER
 [vars]
 bank_views = "build/disp_bank/views"
-top_results = "build/disp_top/results/asap7/disp_top/base"
+top_results = "build/disp_top/results/asap7/disp_top/eco"
 
 [files]
-synth = "$top_results/1_2_yosys.v"
+synth = "build/disp_top/results/asap7/disp_top/base/1_2_yosys.v"
 odb = "$top_results/6_final.odb"
 gds = "$top_results/6_final.gds"
 
