@@ -247,7 +247,7 @@ signoff-bank-run: bank-eco bank-views
 	status=0; signoff run signoff/disp_bank.toml || status=$$?; \
 	  echo "$$status signoff run signoff/disp_bank.toml" > $(signoff_status)/disp_bank.txt
 
-signoff-top-run: bank-views top-final top-views
+signoff-top-run: bank-views top-eco top-views
 	@mkdir -p $(signoff_status)
 	@rm -f $(signoff_status)/disp_top.txt
 	status=0; signoff run signoff/disp_top.toml || status=$$?; \
@@ -262,12 +262,12 @@ signoff-top: signoff-top-run
 signoff-ir-split: signoff-bank-run signoff-top-run
 	$(MAKE) check-ir-split
 
-signoff-scripts: bank-eco top-final
+signoff-scripts: bank-eco top-eco
 	scripts/fourstate_reset.sh
 	scripts/slvt_share.tcl $(bank_eco_results)/6_final.odb
-	scripts/slvt_share.tcl $(TOP_RESULTS)/6_final.odb
+	scripts/slvt_share.tcl $(TOP_ECO_RESULTS)/6_final.odb
 	scripts/scan_shift.py $(bank_eco_results)/6_final.odb
-	scripts/scan_shift.py $(TOP_RESULTS)/6_final.odb --block disp_bank=$(bank_eco_results)/6_final.odb
+	scripts/scan_shift.py $(TOP_ECO_RESULTS)/6_final.odb --block disp_bank=$(bank_eco_results)/6_final.odb
 	$(MAKE) check-flat-timing check-idle-power
 
 # ==============================================================================
@@ -286,7 +286,7 @@ HANDOFF_TOP_SDC ?= constraints/disp_top.sdc
 
 handoff_bank_results := $(HANDOFF_BUILD)/disp_bank/results/asap7/disp_bank/eco
 handoff_bank_views := $(HANDOFF_BUILD)/disp_bank/views
-handoff_top_results := $(HANDOFF_BUILD)/disp_top/results/asap7/disp_top/base
+handoff_top_results := $(HANDOFF_BUILD)/disp_top/results/asap7/disp_top/eco
 handoff_top_views := $(HANDOFF_BUILD)/disp_top/views
 handoff_corners := slow fast typical
 handoff_modes := func shift

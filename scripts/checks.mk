@@ -1,6 +1,6 @@
 # The project's own checks of what sign-off leaves out, on both levels' routed databases
 
-checks_top_results := build/disp_top/results/asap7/disp_top/base
+checks_top_results := build/disp_top/results/asap7/disp_top/eco
 checks_bank_results := build/disp_bank/results/asap7/disp_bank/eco
 checks_bank_signoff := build/signoff/disp_bank
 checks_top_signoff := build/signoff/disp_top
