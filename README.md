@@ -26,13 +26,13 @@ spine's centre on credits, a write relay in each spine half, a read relay for ea
 latency is now 7 cycles, the limit), the stage registers fixed in regions of the floorplan, a 214 um
 spine, fifteen top scan chains and a clock tree with the clock-gate copies at its leaves. Its RTL
 passes the bench (12 runs, with checks for the latency, the landing, the credit loop and every word),
-coverage, mutants and both protocol models. Three placements of it reached the global route (trials T22 to T24,
-runs/top_revision1.rst). In T24, the checkout's own build of this state: the port registers stand
-within -36.9 to +22.1 ps of the clock's mean at SS after the tree (limit 44.4 ps, T21 127.7 ps), no
-write bus, read return, table word or request broadcast fails any more, and after the global route's
-repair setup is -139.2 ps with TNS -77 ns (T21's global route: -237.5 ps, -589 ns) and hold -85.6 ps.
-No Revision 1 layout is detail-routed yet; the clock-gate enables fed from logic and the rank loop
-lead what is left.
+coverage, mutants and both protocol models. Five placements of it reached the global route (trials
+T22 to T26, runs/top_revision1.rst). The best, T26 (commit 70fd1e0, whose RTL adds enables from flops,
+a registered clip, a fill table copy and per-bank control copies to T24's, with the clock tree held
+out of repair): setup -84.7 ps after the global route's repair (TNS -16 ns; T24 -139.2 ps and -77 ns,
+T21's global route -237.5 ps and -589 ns), hold -23.0 ps with 4,236 hold buffers, 6 units of
+overflow. T26 is the first Revision 1 layout sent to detailed routing, at -84.7 ps against the -30 ps
+that the closure plan asks for before routing, to measure the routed correlation.
 
 ## Targets and results
 
@@ -45,8 +45,8 @@ lead what is left.
 | cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers (T22) | top trial T22 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at the global route after repair: -139.2 ps, TNS -77 ns (trial T24; -120.2 ps in T22 with TNS -82 ns) | bank run S12, top runs T21, T22 and T24 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 at the global route with hold buffers: -85.6 ps (T24), -10.9 ps (T22) | bank run S12, top runs T21, T22 and T24 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at the global route after repair: -84.7 ps, TNS -16 ns (trial T26; T24: -139.2 ps, TNS -77 ns) | bank run S12, top runs T21, T24 and T26 |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 at the global route with hold buffers: -23.0 ps with 4,236 buffers (T26; T24: -85.6 ps with 8,215) | bank run S12, top runs T21, T24 and T26 |
 | port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -36.9 to +22.1 ps at SS, -18.7 to +14.0 ps at FF (T24, estimated parasitics) | bank run S2, top runs T21 and T24 |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
@@ -54,8 +54,8 @@ lead what is left.
 | IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass; slack, clocks and electrical open | top run T21 |
 | bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank run S12 (`--record`) on the Revision 1 RTL |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 (four control survivors that no port shows, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the Revision 1 RTL |
-| coverage of lines and branches | 90% | 99.4% of lines, 98.9% of branches | `signoff run ... --only coverage` on the Revision 1 RTL |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors that no port shows, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of trial T26 with the capacity run's large clips |
+| coverage of lines and branches | 90% | 99.2% of lines, 98.0% of branches | `signoff run ... --only coverage` on the RTL of trial T26 |
 
 The top's own logic is more than three times the first estimate, and the estimate was corrected to
 about 60,000 cells (the locked cells ceiling is 120,000). Its flops are set by the function: the
@@ -76,7 +76,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout, run T21) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database, whose incremental route has not yet been run to its end |
 | `make top-ir-probe` | static IR estimate of the placed top with sign-off's resistances, for comparing grids (not a sign-off figure) |
 | `make checks` | flat timing, idle power ratio and IR split on the routed levels |
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
@@ -85,9 +85,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
 | `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
 
-`make ci` passed from a clean clone with an empty HOME at commit 718cae4 (every check passed, the
-lock check being N/A outside the project's own workspace, 16 minutes with other runs beside it);
-later commits change records and the README only.
+`make ci` passed from a clean clone with an empty HOME at commit dff6d9e (every check passed, the
+lock check being N/A outside the project's own workspace, with a detailed route beside it).
 Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
 only when their content changes, so a checkout at another path reuses the stages. `build/` is where
 every result goes. It is never committed.
@@ -108,10 +107,15 @@ every result goes. It is never committed.
 The RTL was frozen at commit bc5ee80 (the RTL of runs T18 to T21). Every RTL change since then
 names its reason in its commit message: run T21's sign-off report for Revision 1's lanes, write
 relays and read relays (classes rank and lanes, write buses, read return), design review R13 for
-the table read guard, and trial T22's global route for the table word register beside the segment
-table and the west copy of the request register (design review R19). On the Revision 1 RTL the bench passes 12 of 12 runs, coverage is 99.4% of lines
-and 98.9% of branches, mutants 30 of 30 and 16 of 20 are caught, the four-state reset simulation and
-both protocol models pass.
+the table read guard, trial T22's global route for the table word register beside the segment
+table and the west copy of the request register (design review R19), trial T24's global route for
+the registered write match, the scan sample, the overflow relays, the fill table copy, the clip
+register and the per-bank control copies (trials T25 and T26), and trial T26's tree stage for the
+buffer write flags and the drop counters' reset register (trial T27, commit be554f8, not yet through
+the flow). On the RTL of this state the bench passes 12 of 12 runs, coverage is 99.2% of lines and
+98.0% of branches, mutants 30 of 30 and 18 of 20 are caught, and the four-state reset simulation
+passes. Both protocol models pass on this state (make model: half ownership 296,329 states in 2 s, write
+pipeline 474,601 states in 97 s).
 
 ## What is closed and what is open
 
@@ -130,16 +134,16 @@ Closed in this state:
 Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last top sign-off):
 
 - the top's timing. T21 (before Revision 1): setup -467.1 ps at SS, rd_data outputs -434.5 ps, hold
-  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T24, not routed): setup
-  -364.9 ps before repair and -139.2 ps after three rounds (TNS -77 ns), hold -85.6 ps with 252
-  endpoints that have no setup slack. The write buses, read return, table word and request broadcast
-  no longer fail. What leads: the clock-gate copies' enables fed from logic (the scan's start and the
-  lanes' phase flags, -364.9 ps before repair), the rank loop (a restructure measured 37 to 82 ps
-  better on its own and was not adopted, trial R1), and the half control's release path (design
-  review R16, open: moving the release to the E0 register shifts the refill by one cycle at the
-  ports);
-- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -36.9 to +22.1 ps at SS
-  and -18.7 to +14.0 ps at FF on estimated parasitics (trial T24), not yet on a routed layout;
+  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T26): setup -191.2 ps
+  before repair and -84.7 ps after three rounds (TNS -16 ns), hold -23.0 ps with 39 endpoints that
+  have no setup slack. What leads after repair: the half control's release path from
+  ``rd_req_valid`` (-84.7 ps, design review R16, open because moving the release to the E0 register
+  shifts the refill by one cycle at the ports), the lane phases from ``lane0_valid`` (-69.2 ps, on
+  port registers that stand 87.7 ps before the clock's mean), the lane heads (-66.6 ps), the bank
+  pins' reset and injection fields (-62.9 ps, with fixes on branch rev1-t28 not yet run), the
+  segment scan (-51.7 ps) and the rank loop (-38.8 ps);
+- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -87.7 to +25.1 ps at SS
+  and -46.8 to +23.9 ps at FF on estimated parasitics (trial T26; T24 -36.9 to +22.1 ps at SS);
 - electrical: 2,250 slew pins at SS in T21; the banks' views now carry their inputs' slew limit;
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
 - the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
