@@ -24,7 +24,7 @@ date. ``HANDOFF_BUILD=DIR`` gathers from another finished build folder instead a
      - file in ``build/handoff``
    * - GDS
      - ``make bank-eco`` (ECO database)
-     - ``make top-final``, copied by ``make top-views``
+     - ``make top-eco`` (ECO database), copied by ``make top-views``
      - ``disp_bank/disp_bank.gds``, ``disp_top/disp_top.gds`` (assembled)
    * - LEF abstract
      - ``make bank-views``
@@ -36,7 +36,7 @@ date. ``HANDOFF_BUILD=DIR`` gathers from another finished build folder instead a
      - ``DESIGN/DESIGN_slow.lib``, ``_fast.lib``, ``_typical.lib``
    * - Verilog netlist
      - ``make bank-eco``
-     - ``make top-final``, copied by ``make top-views``
+     - ``make top-eco``, copied by ``make top-views``
      - ``DESIGN/DESIGN.v``
    * - SPEF, slow, fast and typical
      - ``make bank-eco``, one file copied for each corner by ``make handoff``
@@ -73,7 +73,9 @@ Assembled GDS
 
 The assembled layout is ``build/handoff/disp_top/disp_top.gds``. The top's GDS step merges the bank's
 final ECO GDS into the top (``BANK_GDS``, given to the flow as an additional GDS), so the top's
-``6_final.gds`` already holds the eight banks and no merge of our own is needed. ``make handoff``
+``6_final.gds`` already holds the eight banks and no merge of our own is needed. Both levels hand
+off their ECO databases (``results/.../eco``); the top's ECO stage was added after runs S11 and T21,
+whose figures below come from the top's final database before it. ``make handoff``
 checks the gathered file against the gathered bank GDS with ``flow/scripts/gds_banks.py`` (KLayout):
 eight placed copies, the same outline, the same shapes on every layer and the same child cells. In
 runs S11 and T21 each copy holds 291,372 shapes on 13 layers. The memories (``fakeram7_64x256``,
