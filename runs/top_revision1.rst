@@ -13,7 +13,7 @@ Clock tree on T21's placement (trials T21-ck and T21-ck2)
 ---------------------------------------------------------
 
 The trials rebuilt the tree and its balance on run T21's placed database with the new scripts
-(``/var/cache`` folders, outside make). T21 had each clock gate at the root of a tree of its own,
+(build folders of their own, outside make). T21 had each clock gate at the root of a tree of its own,
 and the balance delayed every group to the latest gated one. In the new tree the gated registers
 join their column's register tree and each gate is copied to every leaf that holds its registers:
 
