@@ -425,6 +425,15 @@ typical-only views and are estimates.
      - 6
      -
      - 18,735 um2 standard cells after the tree
+   * - T26 routed
+     - top
+     - detailed route (0 violations) and final report, flow's own timing with each corner's parasitics
+     - -116.6
+     - -27,509
+     - -37.2 (SS), -27.0 (FF)
+     -
+     - 0 (router)
+     - 19,313 um2 standard cells
    * - S12
      - bank
      - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)
@@ -438,4 +447,4 @@ typical-only views and are estimates.
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
 ``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
-``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T26), ``protocol_models.rst`` and ``bench_mutants.rst``.
+``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T26, T26 routed), ``protocol_models.rst`` and ``bench_mutants.rst``.

@@ -509,3 +509,59 @@ are the class that shows it.
 T26 is the first Revision 1 layout to be detail-routed, at -84.7 ps rather than the -30 ps that the
 closure plan asks for at the global route, to measure the routed correlation and to have a routed
 database for the ECO stage and the hand-off scripts.
+
+T26 routed
+----------
+
+``make top-route`` and ``make top-final`` of the same checkout, on 8 and 12 threads. The detailed
+route ended with no violation after 2 h 23 min (13 iterations, 31 GB on 8 threads, 37.5 GB peak),
+3,988 mm of wire and 1,757,714 vias. The final report times the routed layout with each corner's
+extracted parasitics (``flow/disp_top/final_timing.tcl``)::
+
+    final_timing: slow max
+    u_crossbar.g_bus[0].bus_data[196]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1700.42 1816.99 -116.57 (VIOLATED)
+    final_timing: slow min
+    g_lane[1].u_route_store.beat_fields[11]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  948.19  911.01  -37.18 (VIOLATED)
+    final_timing: fast max
+    u_half_control.fill_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R) 1346.66 1241.95  104.71 (MET)
+    final_timing: fast min
+    u_segment_scan.clipped[82]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  577.44  550.46  -26.99 (VIOLATED)
+    tns max -27508.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless named)
+     - T26 at the global route after repair
+     - T26 routed
+     - T21 routed (before Revision 1)
+   * - setup
+     - -84.7 ps
+     - -116.6 ps
+     - -467.1 ps
+   * - TNS
+     - -16 ns
+     - -27.5 ns
+     - -967 ns
+   * - hold
+     - -23.0 ps (FF)
+     - -37.2 ps (SS), -27.0 ps (FF)
+     - -148.2 ps (SS), -120.3 ps (FF)
+   * - pins over 320 ps of slew
+     -
+     - 941 (11,209 over the flow's 200 ps)
+     - 2,250
+   * - static IR drop in the flow's own analysis
+     -
+     - 1.52%
+     - 1.29%
+
+The routed setup is 31.9 ps worse than the global route's estimate, and the worst path moved from
+the half control to a crossbar word bit, where the global route had left the crossbar at -29.0 ps.
+Unlike the 20 to 45 ps gain seen on smaller designs, the spine's long nets lose at the detailed
+route here. The timing ECO stage (``make top-eco``, added in this state) has not been run on T26; its
+edits were tried on T21's routed database (setup -467.1 to -339.1 ps and hold -131.6 to +1.0 ps at
+SS in the edit session, 1,569 slew buffers, 5,454 delay cells, 2,348 faster cells), but its
+incremental route was not run to its end, so it stays unproven.
+
+The layout picture of T26 is ``doc/images/disp_top_route_t26.png``.
