@@ -9,17 +9,20 @@ expert engine reads one row group of 2,048 bits plus map per request. The design
 1.125 GHz (888 ps) as eight hardened copies of `disp_bank` around a top-level spine (`disp_top`), with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top, run T21](doc/images/disp_top_route_t21.png)
+![Routed top, run T26](doc/images/disp_top_route_t26.png)
 
-The last routed top, run T21 (the clean rebuild of commit 2e1f086, before Revision 1; die 601.1 x
-328.1 um, see runs/top_route.rst): cells by unit from its final database, the eight banks above and
-below the spine.
+The last routed top, trial T26 (commit 70fd1e0, Revision 1; die 601.1 x 392.0 um, see
+runs/top_revision1.rst): cells by unit from its final database, the eight banks above and below the
+spine, the lane ports and histograms at the west end and the collection register at the east edge.
 
 **The design is not signed off.** The bank partition is signed off: its whole sign-off run ends
 SIGNOFF PASS on its ECO database, last in run S12 on the Revision 1 RTL and on views that carry its
-input pins' slew limit (figures in `runs/signoff.csv`). The top is not. Its last routed layout, run
-T21, ended SIGNOFF FAIL on timing, clocks and electrical (setup -467.1 ps at SS, hold -148.2 ps, port
-registers 127.7 ps from the mean), and those rows stand in `signoff/pending`.
+input pins' slew limit (figures in `runs/signoff.csv`). The top is not. Its last whole sign-off run,
+on run T21 before Revision 1, ended SIGNOFF FAIL on timing, clocks and electrical (setup -467.1 ps at
+SS, hold -148.2 ps, port registers 127.7 ps from the mean). Revision 1's first routed layout, trial
+T26, routed with no violation and times at -116.6 ps setup at SS (TNS -27.5 ns) and -37.2 ps hold in
+the flow's own final report, with 941 pins over the 320 ps slew limit; these rows stand in
+`signoff/pending`.
 
 Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
 spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
@@ -45,8 +48,8 @@ that the closure plan asks for before routing, to measure the routed correlation
 | cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers (T22) | top trial T22 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 at the global route after repair: -84.7 ps, TNS -16 ns (trial T26; T24: -139.2 ps, TNS -77 ns) | bank run S12, top runs T21, T24 and T26 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 at the global route with hold buffers: -23.0 ps with 4,236 buffers (T26; T24: -85.6 ps with 8,215) | bank run S12, top runs T21, T24 and T26 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps, TNS -27.5 ns in the flow's final report (T26; -84.7 ps at its global route after repair) | bank run S12, top runs T21 and T26 |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -37.2 ps SS, -27.0 ps FF in the flow's final report, with 4,236 hold buffers (T26) | bank run S12, top runs T21 and T26 |
 | port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -36.9 to +22.1 ps at SS, -18.7 to +14.0 ps at FF (T24, estimated parasitics) | bank run S2, top runs T21 and T24 |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
