@@ -9,9 +9,10 @@ the bank, on its ECO database, and run T21 for the top. Each figure names its ru
 derives the planned sizes in its Floorplan and Budgets sections, and the run records give the tool's
 own lines.
 
-The design is being revised: relay stages on the spine, a 190 um spine, a read latency of 7 cycles
-and a new clock tree. None of that is in S11 or T21. Every figure below was measured in those two
-runs and will be replaced from the next full run.
+Revision 1 changed the spine: relay stages, a 214 um spine, a read latency of 7 cycles, stage
+registers in regions and a new clock tree. None of that is in S11 or T21. Every figure in the
+sections below was measured in those two runs. The last section gives what was measured on
+Revision 1's first routed layout, trial T26, which has had no sign-off run of its own yet.
 
 Outlines
 --------
@@ -305,6 +306,38 @@ The routed top of T21, 601.1 x 328.1 um, cells coloured by unit from its final d
 in grey-blue above and below the spine, the lanes and route stores at the west end, the rank unit,
 histograms, segment units and crossbar in the middle, and the read control's collection register in
 purple along the east half.
+
+Revision 1, trial T26
+---------------------
+
+.. image:: images/disp_top_route_t26.png
+   :alt: routed top of trial T26, cells coloured by unit
+
+T26 (commit 70fd1e0) is 601.1 x 392.0 um with a 214 um spine. Its stage registers stand in the
+regions of the specification's Floorplan section, found by query from the placed banks and ports,
+and the floorplan check held them (``PASS: floorplan targets held``). In the picture the lane
+buffers, crossbar and the rank unit sit at the centre, the lane ports and histograms at the west end
+and the collection register against the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T26
+   * - clock arrival at the top's 24,664 registers after the tree, SS
+     - mean 765.3 ps, 677.7 to 803.8 ps
+   * - port registers from the mean after the tree
+     - -87.7 to +25.1 ps at SS, -46.8 to +23.9 ps at FF (R6 allows 44.4 ps)
+   * - banks' clock pins after the tree, SS
+     - 500.6 to 509.8 ps
+   * - detailed route
+     - no violation, 3,988 mm of wire, 1,757,714 vias
+   * - static IR drop, the flow's own analysis
+     - 1.52%
+   * - setup and hold, the flow's final report
+     - -116.6 ps setup at SS, -37.2 ps hold at SS, -27.0 ps hold at FF
+
+Read latency and idle power were not measured on T26.
 
 What was not checked
 --------------------
