@@ -565,3 +565,18 @@ SS in the edit session, 1,569 slew buffers, 5,454 delay cells, 2,348 faster cell
 incremental route was not run to its end, so it stays unproven.
 
 The layout picture of T26 is ``doc/images/disp_top_route_t26.png``.
+
+A sign-off run on T26's final database, drc and the function checks left out (``signoff run
+signoff/disp_top.toml --only ...`` with ``-D top_results`` naming T26's folder), agrees with the flow's
+setup and reads hold as nearly met::
+
+    fail setup/func/SS: -0.11657 ns (at least 0), g_lane[0].u_lane.read_pointer[0]$_SDFF_PN0_/QN to u_crossbar.g_bus[0].bus_data[196]$_DFF_P_/D; 1202 of 63087 endpoints miss, by 27.83 ns in all
+    fail hold/func/SS: -0.020451 ns (at least 0), lane1_gate0[1] to g_lane[1].u_route_store.beat_fields[11]$_DFF_P_/D; 7 of 63042 endpoints miss, by 0.03908 ns in all
+    fail hold/func/FF: -0.026988 ns (at least 0), u_segment_scan.total[82]$_DFF_P_/QN to u_segment_scan.clipped[82]$_DFF_P_/D; 34 of 63042 endpoints miss, by 0.2776 ns in all
+    fail slew/func/SS: 927 pins over; worst place78829/A 0.5401 ns (at most 0.32)
+    fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_out[16], scan_out[17], scan_out[18], scan_out[19], scan_out[20] and 10 more
+
+Size, structure, crossings, grid, placement, macros, parasitics and corners pass. The port buffer
+miss is new with Revision 1's fifteen top chains: each chain ends at its port in an AND gate with the
+last flop's scan enable, and the flow puts no buffer between that gate and the port.
+
