@@ -10,8 +10,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # Top chain outputs gated by scan_en, as the bank chains' are in the RTL, so
-# that they hold still in functional mode. The gate takes the place of the
-# chain's output buffer and its enable from the last flop's scan enable.
+# that they hold still in functional mode. The gate stands before the chain's
+# output buffer and takes its enable from the last flop's scan enable. The
+# gate alone drove the port in trial T26, and sign-off's port_buffers check
+# failed on all fifteen top chains.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 foreach chain $::env(SCAN_CHAINS) {
@@ -28,12 +30,14 @@ foreach chain $::env(SCAN_CHAINS) {
     }
   }
   set gate [odb::dbInst_create $block $gate_master "[$buffer getName]_gate"]
+  set gated_net [odb::dbNet_create $block "[$buffer getName]_gated"]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect [[$last_flop findITerm SE] getNet]
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $gated_net
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
-  odb::dbInst_destroy $buffer
-  [$gate findITerm Y] connect $port_net
 }
 estimate_parasitics -placement
 
