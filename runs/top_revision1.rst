@@ -580,3 +580,28 @@ Size, structure, crossings, grid, placement, macros, parasitics and corners pass
 miss is new with Revision 1's fifteen top chains: each chain ends at its port in an AND gate with the
 last flop's scan enable, and the flow puts no buffer between that gate and the port.
 
+
+Trials T27 and T28 (stopped)
+----------------------------
+
+T27 is ``make top-grt`` of commit be554f8 (buffer write flags a cycle ahead, a reset register of
+their own for the drop counters) in the checkout's own build folder. It was stopped during global
+placement to free the cores for CI and the route of T26, and its partial build was not read.
+
+T28 is ``make top-grt`` of branch rev1-t28 (commit d8c3971: T27's RTL, a relay copy of the
+injection fields for each spine half, each column's reset register fixed between its banks' rst_n
+pins) in a folder of its own, on 4 threads beside T26's route. Repair after placement left -86.7 ps
+(the half control's ``read_ready``), the tree stage -180.4 ps, and the global route -466.9 ps before
+repair and -173.8 ps after its first round, when it was stopped to give its memory to T26's ECO. Its
+worst path starts at the drop counters' new reset register::
+
+    Startpoint: u_reset_pipeline.core_rst_n[14]$_DFF_P_
+    Endpoint: clk_leaf_copy_1737
+    -466.9   slack (VIOLATED)
+
+A reset register of their own does not bring the drop counters' gate enables closer: the 32 counters
+spread over the spine, and their one register still reaches every gate copy. The enables need the
+reset out of their logic, or a reset register for each group of counters. The bank pins' ``rst_n``
+class stood at -54.7 ps before repair (T26: -62.9 ps after repair), so the column registers' region
+gained little, and the injection fields fell to -4.0 ps. T28 is therefore not adopted as it stands,
+and main keeps T27's RTL, which no run has yet taken to the global route.
