@@ -10,7 +10,6 @@ module disp_registers
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           counter_rst_n,
   input  logic                           scan_en,
   input  logic                           access,
   input  logic                           write,
@@ -263,9 +262,7 @@ module disp_registers
   end
 
   // Drop counters, one block's drops added two cycles after they are written
-  // to the table. The counters have a reset register of their own, since the
-  // register file's reached their clock-gate enables across the spine and
-  // missed by 136 ps after the tree (trial T26).
+  // to the table
   for (genvar expert = 0; expert < EXPERTS; expert++) begin : g_drop
     logic       clear;
     logic [7:0] add;
@@ -278,7 +275,7 @@ module disp_registers
       .ADD_WIDTH (8)
     ) u_counter (
       .clk     (clk),
-      .rst_n   (counter_rst_n),
+      .rst_n   (rst_n),
       .scan_en (scan_en),
       .clear   (clear),
       .add     (add),

@@ -67,8 +67,7 @@ module disp_top
   localparam int RST_READ_CONTROL = 11;
   localparam int RST_REG_BRIDGE = 12;
   localparam int RST_REGISTERS = 13;
-  localparam int RST_DROP_COUNTERS = 14;
-  localparam int RST_UNITS = 15;
+  localparam int RST_UNITS = 14;
 
   logic                                core_sync_rst_n;
   logic [3:0]                          column_rst_n;
@@ -779,7 +778,6 @@ module disp_top
   disp_registers u_registers (
     .clk             (clk),
     .rst_n           (core_rst_n[RST_REGISTERS]),
-    .counter_rst_n   (core_rst_n[RST_DROP_COUNTERS]),
     .scan_en         (scan_en),
     .access          (register_access),
     .write           (register_write),
