@@ -604,4 +604,4 @@ spread over the spine, and their one register still reaches every gate copy. The
 reset out of their logic, or a reset register for each group of counters. The bank pins' ``rst_n``
 class stood at -54.7 ps before repair (T26: -62.9 ps after repair), so the column registers' region
 gained little, and the injection fields fell to -4.0 ps. T28 is therefore not adopted as it stands,
-and main keeps T27's RTL, which no run has yet taken to the global route.
+and the drop counters' own reset register was taken out of main again (the buffer write flags stay).
