@@ -116,8 +116,8 @@ the table read guard, trial T22's global route for the table word register besid
 table and the west copy of the request register (design review R19), trial T24's global route for
 the registered write match, the scan sample, the overflow relays, the fill table copy, the clip
 register and the per-bank control copies (trials T25 and T26), and trial T26's tree stage for the
-buffer write flags and the drop counters' reset register (trial T27, commit be554f8, not yet through
-the flow). On the RTL of this state the bench passes 12 of 12 runs, coverage is 99.2% of lines and
+buffer write flags (commit be554f8, not yet through the flow; the drop counters' reset register of
+the same commit was taken out again after trial T28). On the RTL of this state the bench passes 12 of 12 runs, coverage is 99.2% of lines and
 98.0% of branches, mutants 30 of 30 and 18 of 20 are caught, and the four-state reset simulation
 passes. Both protocol models pass on this state (make model: half ownership 296,329 states in 2 s, write
 pipeline 474,601 states in 97 s).
