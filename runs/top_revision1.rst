@@ -576,7 +576,14 @@ setup and reads hold as nearly met::
     fail slew/func/SS: 927 pins over; worst place78829/A 0.5401 ns (at most 0.32)
     fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_out[16], scan_out[17], scan_out[18], scan_out[19], scan_out[20] and 10 more
 
-Size, structure, crossings, grid, placement, macros, parasitics and corners pass. The port buffer
+The clocks check finds one port register of 2,954 outside R6's 44.4 ps, one of the new valid copies
+of the east request register, and four reg_clk pins over the 60 ps clock slew at TT::
+
+    fail port_skew/func/SS/clk: 0.10815 ns (at most 0.0444), u_read_control.east_request_valid[2]$_DFF_P_/CLK at 0.7614, mean 0.8695; 1 of 2954 port registers over
+    fail slew/func/TT: 120.04 ps (at most 60), u_reg_bridge.reg_ack$_SDFFE_PN0P_/CLK; 4 of 24741 pins over
+
+Size, structure, crossings, grid, placement, macros, parasitics, corners, power, sdc, constrained
+and exceptions pass. The port buffer
 miss is new with Revision 1's fifteen top chains: each chain ends at its port in an AND gate with the
 last flop's scan enable, and the flow puts no buffer between that gate and the port.
 
