@@ -50,7 +50,7 @@ that the closure plan asks for before routing, to measure the routed correlation
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
 | setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps, TNS -27.5 ns in the flow's final report (T26; -84.7 ps at its global route after repair) | bank run S12, top runs T21 and T26 |
 | hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -37.2 ps SS, -27.0 ps FF in the flow's final report, with 4,236 hold buffers (T26) | bank run S12, top runs T21 and T26 |
-| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps; Revision 1 after the tree: -36.9 to +22.1 ps at SS, -18.7 to +14.0 ps at FF (T24, estimated parasitics) | bank run S2, top runs T21 and T24 |
+| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within | bank run S2, top runs T21 and T26 (sign-off) |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
@@ -147,8 +147,9 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   port registers that stand 87.7 ps before the clock's mean), the lane heads (-66.6 ps), the bank
   pins' reset and injection fields (-62.9 ps, with fixes on branch rev1-t28 not yet run), the
   segment scan (-51.7 ps) and the rank loop (-38.8 ps);
-- the top's clocks: 127.7 ps port-register skew in T21; on Revision 1's tree -87.7 to +25.1 ps at SS
-  and -46.8 to +23.9 ps at FF on estimated parasitics (trial T26; T24 -36.9 to +22.1 ps at SS);
+- the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
+  one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
+  SS) and four reg_clk pins over the 60 ps clock slew at TT;
 - electrical: 2,250 slew pins at SS in T21; the banks' views now carry their inputs' slew limit;
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
 - the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
