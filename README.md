@@ -150,7 +150,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
   SS) and four reg_clk pins over the 60 ps clock slew at TT;
-- electrical: 2,250 slew pins at SS in T21; the banks' views now carry their inputs' slew limit;
+- electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps); T26's fifteen top
+  scan outputs have no port buffer (fixed in the placement script, not yet run);
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
 - the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
 - the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
