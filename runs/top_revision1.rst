@@ -582,8 +582,10 @@ of the east request register, and four reg_clk pins over the 60 ps clock slew at
     fail port_skew/func/SS/clk: 0.10815 ns (at most 0.0444), u_read_control.east_request_valid[2]$_DFF_P_/CLK at 0.7614, mean 0.8695; 1 of 2954 port registers over
     fail slew/func/TT: 120.04 ps (at most 60), u_reg_bridge.reg_ack$_SDFFE_PN0P_/CLK; 4 of 24741 pins over
 
-Size, structure, crossings, grid, placement, macros, parasitics, corners, power, sdc, constrained
-and exceptions pass. The port buffer
+Size, structure, crossings, grid, placement, macros, parasitics, corners, power, sdc, constrained,
+exceptions, ir and lvs pass. The run was stopped before its routing and levels checks, to give its
+memory to the ECO's detailed route, so those two were not run on T26; drc and the function checks
+were left out. The port buffer
 miss is new with Revision 1's fifteen top chains: each chain ends at its port in an AND gate with the
 last flop's scan enable, and the flow puts no buffer between that gate and the port.
 
