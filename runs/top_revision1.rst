@@ -583,7 +583,7 @@ of the east request register, and four reg_clk pins over the 60 ps clock slew at
     fail slew/func/TT: 120.04 ps (at most 60), u_reg_bridge.reg_ack$_SDFFE_PN0P_/CLK; 4 of 24741 pins over
 
 Size, structure, crossings, grid, placement, macros, parasitics, corners, power, sdc, constrained,
-exceptions, ir and lvs pass. The run was stopped before its routing and levels checks, to give its
+exceptions, ir (1.29% on VDD, 1.28% on VSS) and lvs pass. The run was stopped before its routing and levels checks, to give its
 memory to the ECO's detailed route, so those two were not run on T26; drc and the function checks
 were left out. The port buffer
 miss is new with Revision 1's fifteen top chains: each chain ends at its port in an AND gate with the
