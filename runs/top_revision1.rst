@@ -614,3 +614,20 @@ reset out of their logic, or a reset register for each group of counters. The ba
 class stood at -54.7 ps before repair (T26: -62.9 ps after repair), so the column registers' region
 gained little, and the injection fields fell to -4.0 ps. T28 is therefore not adopted as it stands,
 and the drop counters' own reset register was taken out of main again (the buffer write flags stay).
+
+ECO on T26
+----------
+
+``flow/disp_top/eco_timing.tcl`` was run on T26's final database as the ``eco`` variant of its
+folder, outside make. Its edit session, with every placed cell held in place and the new nets
+without parasitics yet::
+
+    eco_timing: 446 slew buffers, 167 hold delay cells, 1551 cells made faster, 0 made slower (1503 cells of another threshold voltage), 5687 SLVT of 113208
+    eco_timing: after the edits: slow setup -33.5, slow hold 1.4, fast setup 157.7, fast hold -0.0 ps (new nets without parasitics)
+    eco_timing: 9162 nets to route again (4497 only for crossing a new cell, 127 of the clock tree)
+    eco_timing: incremental global route took 92 s
+
+The first attempt, on 8 threads beside the sign-off run, was killed for memory in the first
+iteration of its detailed route (make's error 137); the second ran on 6 threads after the sign-off
+run was stopped. The ECO's routed figures are not in this record.
+
