@@ -628,6 +628,10 @@ without parasitics yet::
     eco_timing: incremental global route took 92 s
 
 The first attempt, on 8 threads beside the sign-off run, was killed for memory in the first
-iteration of its detailed route (make's error 137); the second ran on 6 threads after the sign-off
-run was stopped. The ECO's routed figures are not in this record.
+iteration of its detailed route (make's error 137). The second, on 6 threads, held 39 GB and was at
+60% of the router's first iteration after 25 minutes with 33,687 violations, so the incremental
+route works over the whole die much as the full route did (its first iteration took 47 minutes). It
+was stopped there, for lack of time, and the ECO's routed figures are not in this record. Half of
+the rerouted nets are rerouted only because a new cell lies under their M1 to M3 wires; keeping
+those nets and moving the new cells into gaps clear of such wires should shorten the route.
 
