@@ -149,8 +149,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   segment scan (-51.7 ps) and the rank loop (-38.8 ps);
 - the top's timing ECO (`make top-eco`): on routed T26 its edit session took setup from -116.6 to
   -33.5 ps at SS and hold to +1.4 ps (SS) and -0.0 ps (FF), before the new nets' parasitics (446 slew
-  buffers, 167 delay cells, 1,551 faster cells); its incremental detailed route has not yet been
-  seen to finish, so no routed ECO figure stands;
+  buffers, 167 delay cells, 1,551 faster cells); its incremental detailed route worked over the
+  whole die (39 GB on 6 threads) and was stopped unfinished, so no routed ECO figure stands;
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
   SS) and four reg_clk pins over the 60 ps clock slew at TT;
