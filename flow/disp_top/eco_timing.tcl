@@ -484,6 +484,11 @@ puts "eco_timing: $slew_buffers slew buffers, $delay_count hold delay cells, $fa
   $slower made slower ($swapped cells of another threshold voltage), $slvt SLVT of $cells"
 puts "eco_timing: after the edits: $slack_edited ps (new nets without parasitics)"
 report_tns -digits 1
+# The paths left for the next round, in the stage's report folder
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 \
+  -fields { slew cap fanout } -format end > $::env(REPORTS_DIR)/6_0_eco_setup_left.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields { slew cap fanout } >> $::env(REPORTS_DIR)/6_0_eco_setup_left.rpt
 
 # New cells into the gaps, every other cell where it was
 global_connect
@@ -497,8 +502,11 @@ step_done "placement"
 # Wiring to route again: every net of a new cell, every net of a cell whose
 # master changed (a swapped master keeps its wires' shapes but not their
 # ties to its pins, which sign-off then reads as opens), and every net with
-# a shape on M1 to M3 over a new cell, since the router cannot move kept
-# wires off the new cell's pins. New cells are binned on a 5 um grid so that
+# a shape on M1 or M2 (or a via onto them) over a new cell, since the router
+# cannot move kept wires off the new cell's pins. The new cells are buffers
+# and delay cells, whose pins and obstructions lie on M1 only; a wire on M3
+# or above passes over them (T26's first ECO also took M3, and half of its
+# 9,162 rerouted nets were there only for crossing a new cell). New cells are binned on a 5 um grid so that
 # each shape is compared with the few cells near it.
 set bin [expr { 5 * $micron }]
 set margin [expr { round(0.1 * $micron) }]
@@ -529,7 +537,14 @@ foreach net [$block getNets] {
     while { !$crossing && [$path_iterator getNextShape $path_shape] } {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       set layer [$shape getTechLayer]
-      if { $layer ne "NULL" && [$layer getRoutingLevel] > 3 } {
+      if { $layer eq "NULL" && [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      }
+      if { $layer ne "NULL" && [$layer getRoutingLevel] > 2 } {
         continue
       }
       set sxlo [$shape xMin]
