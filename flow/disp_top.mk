@@ -60,7 +60,8 @@ top_route_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/grt.sum
 top_final_inputs := $(top_config) $(top_route_config) $(TOP_STAMPS)/route.sum $(BANK_GDS) \
   $(addprefix flow/disp_top/,final_report.tcl final_timing.tcl clock_report.tcl)
 top_eco_inputs := $(TOP_STAMPS)/final.sum $(top_route_config) constraints/disp_top.sdc \
-  flow/disp_top/eco_timing.tcl flow/disp_top/clock_freeze.tcl flow/disp_top/global_route.tcl
+  flow/disp_top/eco_timing.tcl flow/disp_top/eco_route.tcl flow/disp_top/clock_freeze.tcl \
+  flow/disp_top/global_route.tcl
 top_views_inputs := $(TOP_STAMPS)/eco.sum constraints/disp_top.sdc flow/disp_top/views.tcl
 top_image_inputs := $(TOP_STAMPS)/final.sum flow/disp_top/layout_image.tcl flow/disp_top/layout_image.py
 
@@ -168,6 +169,7 @@ $(TOP_STAMPS)/eco.sum: $(TOP_STAMPS)/final.done FORCE
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum
 	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(TOP_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/disp_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	$(TOP_ECO) do-6_report
 	$(TOP_ECO) do-gds
 	touch $@

@@ -89,6 +89,21 @@ proc add_cell { master net loads x y kind } {
   return $inst
 }
 
+# A clock buffer between a frozen clock net and some of its pins. The nets
+# are held only for the edit, and the new net is held like the rest of the
+# tree.
+proc clock_cell { master net loads x y kind } {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set inst [add_cell $master $net $loads $x $y $kind]
+  $net setDoNotTouch $held
+  set output [[$inst findITerm Y] getNet]
+  $output setSigType CLOCK
+  $output setDoNotTouch $held
+  $inst setDoNotTouch $held
+  return $inst
+}
+
 # Slew against the extracted wires, as on the bank. A driver too weak for
 # its whole net gets a buffer beside it that takes every load, otherwise the
 # slow loads get one beside them. Clock nets and the clock gates' pins stay
@@ -150,6 +165,38 @@ dict for {net_name net} $slow_nets {
 }
 puts "eco_timing: $slew_buffers slew buffers on [dict size $slow_nets] nets with slow loads"
 step_done "slew repair"
+
+# Clock pins over the 60 ps clock slew limit. In routed T26 four reg_clk
+# registers of the register bridge hung at the far end of a long wire behind
+# a repair buffer (120 ps at TT). A clock buffer at their centre takes them
+# from that net.
+set clock_slew_limit 55.0
+set slow_clock_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if { [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $clock_slew_limit } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[[$iterm getInst] getMaster] isBlock] || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    continue
+  }
+  dict lappend slow_clock_nets [[$iterm getNet] getName] $iterm
+}
+set clock_slew_buffers 0
+dict for {net_name loads} $slow_clock_nets {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  clock_cell BUFx4f_ASAP7_75t_R [$block findNet $net_name] $loads \
+    [expr { $sum_x / $count }] [expr { $sum_y / $count }] clock_slew
+  incr clock_slew_buffers
+}
+puts "eco_timing: $clock_slew_buffers clock buffers for clock pins over $clock_slew_limit ps of slew"
 
 # Threshold voltage swaps keep the footprint and the pins. Registers, clock
 # gates and the frozen tree keep theirs.
@@ -293,6 +340,124 @@ for { set round 1 } { $round <= $setup_rounds } { incr round } {
 }
 puts "eco_timing: after the setup swaps: [corner_slack] ps"
 step_done "setup swaps"
+
+# A clock buffer taken out again, its pins back on the net it came from
+proc clock_cell_remove { buffer input_touched } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set index [lsearch -exact $::eco_cells $buffer]
+  set ::eco_cells [lreplace $::eco_cells $index $index]
+  dict unset ::touched [$output getName]
+  if { !$input_touched } {
+    dict unset ::touched [$input getName]
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $held
+}
+
+# Port registers before the window. Sign-off holds every register on a port
+# path within 44.4 ps of the clock's mean arrival at each corner, and in
+# routed T26 a request valid copy stood 108.2 ps before it at SS, on a leaf
+# that the tree's balancing could not delay alone. Such a register gets
+# clock buffers beside its clock pin until it stands within 40 ps at both
+# corners, while no setup, output or hold slack drops below its floor.
+source /opt/signoff/sdc.tcl
+set window 40e-12
+set window_master BUFx2_ASAP7_75t_R
+set output_margin 10.0
+set window_registers [dict create]
+foreach path_end [find_timing_paths -from [get_ports { lane*_* rd_req_* }] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set window_registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+}
+foreach path_end [find_timing_paths -to [get_ports { lane*_ready rd_* }] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set window_registers [get_full_name [[get_property $path_end startpoint] instance]] 1
+}
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set clock_mean [dict create]
+foreach corner $::env(CORNERS) {
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set total [expr { $total + [dict get $corners $corner] }]
+  }
+  dict set clock_mean $corner [expr { $total / [dict size $latencies] }]
+}
+
+# Offset from the window at the corner where it is largest: negative while
+# early, positive once late
+proc window_offset { pin } {
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+  set early 0.0
+  set late 0.0
+  foreach corner $::env(CORNERS) {
+    set offset [expr { [dict get $arrivals $corner] - [dict get $::clock_mean $corner] }]
+    set early [expr { min($early, $offset + $::window) }]
+    set late [expr { max($late, $offset - $::window) }]
+  }
+  return [list $early $late]
+}
+
+proc data_slack { name } {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [sta::find_instance $name] -filter "direction==input"] {
+    if { [get_property $pin is_clock] } {
+      continue
+    }
+    set setup [expr { min($setup, [get_property $pin slack_max]) }]
+    set hold [expr { min($hold, [get_property $pin slack_min]) }]
+  }
+  return [list $setup $hold [worst_through $name max]]
+}
+
+set early_registers {}
+dict for {pin corners} $latencies {
+  set name [get_full_name [$pin instance]]
+  if { [dict exists $window_registers $name] && [lindex [window_offset $pin] 0] < 0.0 } {
+    lappend early_registers [list [get_full_name $pin] $name]
+  }
+}
+set window_buffers 0
+set window_fixed 0
+foreach entry $early_registers {
+  lassign $entry pin_name name
+  set pin [sta::find_pin $pin_name]
+  set clock_pin [sta::sta_to_db_pin $pin]
+  set added 0
+  while { $added < 5 && [lindex [window_offset $pin] 0] < 0.0 } {
+    lassign [data_slack $name] setup_before hold_before output_before
+    lassign [$clock_pin getAvgXY] found x y
+    set input_touched [dict exists $::touched [[$clock_pin getNet] getName]]
+    set buffer [clock_cell $window_master [$clock_pin getNet] [list $clock_pin] $x $y window]
+    lassign [data_slack $name] setup hold output
+    if { [lindex [window_offset $pin] 1] <= 0.0 && $setup >= min(0.0, $setup_before)
+         && $output >= min($output_margin, $output_before) && $hold >= min($hold_floor, $hold_before) } {
+      incr added
+      continue
+    }
+    clock_cell_remove $buffer $input_touched
+    break
+  }
+  incr window_buffers $added
+  if { [lindex [window_offset $pin] 0] >= 0.0 } {
+    incr window_fixed
+  }
+}
+puts "eco_timing: [llength $early_registers] port registers before the window,\
+  $window_fixed brought within it by $window_buffers clock buffers"
+step_done "port registers"
 
 # Hold below the floor at either corner: a chain of delay cells before the
 # input pin nearest the endpoint whose setup slack can take it. Delays in ps
@@ -481,7 +646,8 @@ dict for {name master} $::first_master {
 }
 set slack_edited [corner_slack]
 puts "eco_timing: $slew_buffers slew buffers, $delay_count hold delay cells, $faster cells made faster,\
-  $slower made slower ($swapped cells of another threshold voltage), $slvt SLVT of $cells"
+  $slower made slower ($swapped cells of another threshold voltage), $slvt SLVT of $cells,\
+  $window_buffers clock buffers on port registers, $clock_slew_buffers for clock slew"
 puts "eco_timing: after the edits: $slack_edited ps (new nets without parasitics)"
 report_tns -digits 1
 # The paths left for the next round, in the stage's report folder
@@ -489,6 +655,12 @@ report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_c
   -fields { slew cap fanout } -format end > $::env(REPORTS_DIR)/6_0_eco_setup_left.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
   -fields { slew cap fanout } >> $::env(REPORTS_DIR)/6_0_eco_setup_left.rpt
+
+# ECO_EDIT_ONLY=1 stops here, to try the edits without placing or routing them
+if { [info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY) } {
+  puts "eco_timing: edits only, nothing written"
+  exit
+}
 
 # New cells into the gaps, every other cell where it was
 global_connect
@@ -598,61 +770,12 @@ step_done "nets to route"
 global_route -end_incremental -congestion_iterations 10
 step_done "incremental global route"
 
-# Without a changed net every wire stands as it is
-if { $rewired > 0 } {
-  # The router can stop on a pin without an access point on a net that the
-  # ECO did not touch (DRT-1231). Such nets lose their wires too, and the
-  # router runs again.
-  set drc_report $::env(REPORTS_DIR)/6_0_eco_timing_drc.rpt
-  set failed 1
-  for { set attempt 0 } { $failed && $attempt < 4 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { [llength $pins] == 0 } {
-      error $message
-    }
-    foreach { line pin_name } $pins {
-      set iterm [$block findITerm $pin_name]
-      if { $iterm eq "NULL" } {
-        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-      }
-      if { $iterm eq "NULL" } {
-        error "eco_timing: no pin $pin_name in the database"
-      }
-      set net [$iterm getNet]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco_timing: [$net getName] routed again for $pin_name"
-    }
-  }
-  if { $failed } {
-    error "eco_timing: detailed route failed four times"
-  }
-  if { ![design_is_routed] } {
-    error "eco_timing: nets left unrouted"
-  }
-  set violations 0
-  if { [file exists $drc_report] } {
-    set stream [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-  }
-  puts "eco_timing: $violations routing violations left ($drc_report)"
-  step_done "detailed route"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+clock_freeze 0
 puts "eco_timing: before: $slack_before ps"
 puts "eco_timing: after the edits: $slack_edited ps (new nets without parasitics)"
-clock_freeze 0
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The detailed route runs in a session of its own (eco_route.tcl), which
+# reads the guides from the database. Beside this session's timer and
+# parasitics the router held 40 GB, so that nothing else could run.
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_grt.sdc
