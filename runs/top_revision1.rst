@@ -635,3 +635,111 @@ was stopped there, for lack of time, and the ECO's routed figures are not in thi
 the rerouted nets are rerouted only because a new cell lies under their M1 to M3 wires; keeping
 those nets and moving the new cells into gaps clear of such wires should shorten the route.
 
+
+ECO on T26, second round
+------------------------
+
+The first round's route was stopped unfinished. For the second, the stage was changed in four ways
+before it ran again on T26's final database (commits f5d6b8d and 89ed6c0):
+
+- A net is routed again for a new cell only where its M1 or M2 wires, or its V1 or V2 vias, lie
+  over the cell. The new buffers and delay cells have pins and obstructions on M1 alone, so a wire
+  on M3 or above passes over them. The nets to route went from 9,162 (4,497 of them only for a
+  crossing) to 6,852 (2,150).
+- The four reg_clk registers of the register bridge that failed the clock slew at TT hung at the end
+  of a long wire behind a repair buffer. Every clock pin over 55 ps at the slow corner now gets a
+  clock buffer at the centre of its net's slow pins (8 buffers on T26).
+- Port registers more than 40 ps before the clock's mean at either corner get clock buffers at their
+  clock pin, one at a time while no setup, output or hold slack drops below its floor (17 registers,
+  19 buffers). With a 30 ps window the same step took 968 registers and 956 buffers, and the window
+  was widened to keep the tree as built.
+- The detailed route runs in a session of its own (``eco_route.tcl``) that reads the guides from the
+  database. The router then held 33.5 GB in its first iteration instead of 40 GB, so that the
+  placements of the next trials could run beside it.
+
+A useful-skew step was tried and left out. It gave a later clock to registers that still missed
+setup after the swaps, where their own outputs had time to spare. Of 297 candidates it delayed 14
+with 25 buffers, and the worst slack went from -33.5 to -36.9 ps, since the rank unit's pointer
+registers that lead the list also start the loop's next cycle.
+
+The edit session's figures, before the new nets' parasitics::
+
+    eco_timing: 446 slew buffers, 167 hold delay cells, 1551 cells made faster, 0 made slower (1503 cells of another threshold voltage), 5687 SLVT of 113216, 19 clock buffers on port registers, 8 for clock slew
+    eco_timing: after the edits: slow setup -33.5, slow hold 1.4, fast setup 157.7, fast hold -0.0 ps (new nets without parasitics)
+    eco_timing: 6852 nets to route again (2150 only for crossing a new cell, 124 of the clock tree)
+
+The paths left after the edits (``6_0_eco_setup_left.rpt``) are 35 endpoints of the rank unit's
+loop, from -33.5 ps: a lane head register's select through the ring logic to a pointer register's
+room or ring state. On the worst of them the launch clock arrives at 953.0 ps and the capture clock
+at 819.1 ps, with 71.8 ps of credit for the common part of the tree, so the loop pays 62 ps for the
+skew between the two registers and the OCV on the part of the tree they do not share. Most cells on
+these paths are SLVT already.
+
+Trials T29 to T31
+-----------------
+
+The three trials were run side by side with the second ECO round, each ``make top-grt`` in a build
+folder of its own on a branch of main:
+
+- T29 (branch rev1-t29): main, that is T26 with T27's buffer write flags and the scan outputs'
+  port buffers, plus T28's inject relay for each spine half and the column reset registers fixed
+  between their banks.
+- T30 (branch rev1-t30): T29 plus five copies of each lane's read pointer for the payload selects
+  (token and gates, and each quarter of the data), and the lane buffers' and crossbar's flops placed
+  bit by bit in the same west-to-east order, so that a bit's four entries and four buses stand
+  together. In routed T26 the crossbar data bits led at -116.6 ps: one read pointer drove all 290
+  selects through a tree of three buffers (about 300 ps), and the name order put the four buses of
+  a bit a quarter of the crossbar apart.
+- T31 (branch rev1-t31): T30 with the pointer copies left free and the column reset regions taken
+  out again.
+
+The ECO route's memory stopped the placements twice (a guard ended the youngest trial process while
+less than 3 to 5 GB were free), so T29 and T30 placed again from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS
+     - T26
+     - T29
+     - T30
+   * - after placement and its repair
+     - -5.2 ps, TNS -0.03 ns
+     - -93.1 ps, TNS -40.0 ns
+     - -28.4 ps, TNS -3.4 ns
+   * - after the tree stage's repair
+     - -142.6 ps, TNS -41.7 ns
+     - -208.3 ps, TNS -103.1 ns
+     - -169.9 ps, TNS -57.5 ns
+   * - global route before repair
+     - -191.2 ps
+     -
+     - -245.5 ps, 10 units of overflow
+   * - global route after repair
+     - -84.7 ps, TNS -16 ns, hold -23.0 ps
+     -
+     - -107.6 ps, TNS -40.5 ns, hold -28.3 ps (4,444 hold buffers)
+
+T29's placement put the rank unit's loop (lane head selects to the pointer registers' ring state)
+at -93.1 ps, against -5.2 ps in T26 on an RTL that differs only outside the loop, so the loop's
+placement varies by some 90 ps from run to run.
+
+T30's crossbar class at the global route improved from -94.1 to -67.8 ps before repair, and the
+injection fields from -62.6 to -17.5 ps. Three classes got worse. The pointer copies, fixed at their
+quarters of the lane buffer array, took the rank unit's late pop (-184.4 ps before repair). Column
+1's reset register, fixed between its banks, reached the read control's row selects 160.7 ps late.
+The rank loop stood at -160.7 ps before and -65.8 ps after repair (T26: -126.6 and -38.8). T31 takes
+out the first two causes.
+
+The second round's route ran its first three iterations (41,913, 2,746 and 1,568 violations, 34.5
+GB at most) and then stopped on the router's own connectivity check::
+
+    Error: reg_clk 1 pin not visited #guides = 13
+    Error: checkConnectivity break, net reg_clk
+    [ERROR DRT-0206] checkConnectivity error.
+
+The net from the reg_clk port had lost its wires for crossing a new cell, and the router did not
+reach the port's pin on M7 again. Nets with a port now keep their wires (the router mends a crossing
+on them as a violation), and a net that breaks the check loses its wires and is routed again from
+its guides, as a pin without an access point already was. The round was run again from its edits
+(third round).

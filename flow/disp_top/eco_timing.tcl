@@ -697,10 +697,13 @@ foreach inst $::eco_cells {
 set path_iterator [odb::dbWirePathItr]
 set path_shape [odb::dbWirePathShape]
 set wire_path [odb::dbWirePath]
+# Nets with a port keep their wires: rerouted for a crossing, reg_clk's net
+# lost its port pin in the router's connectivity check (DRT-0206, second
+# round on T26), and the router mends a crossing on such a net by itself.
 set crossing_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire eq "NULL" || [dict exists $::touched [$net getName]] } {
+  if { $wire eq "NULL" || [dict exists $::touched [$net getName]] || [llength [$net getBTerms]] > 0 } {
     continue
   }
   set crossing 0
