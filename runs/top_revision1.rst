@@ -713,19 +713,26 @@ less than 3 to 5 GB were free), so T29 and T30 placed again from the start.
      - -169.9 ps, TNS -57.5 ns
    * - global route before repair
      - -191.2 ps
-     -
-     - -245.5 ps, 10 units of overflow
+     - -303.3 ps, TNS -168.7 ns, 9 units of overflow
+     - -245.5 ps, TNS -104.1 ns, 10 units of overflow
+   * - crossbar class before repair
+     - -94.1 ps, 120 endpoints
+     - -185.3 ps, 778 endpoints
+     - -67.8 ps, 115 endpoints
    * - global route after repair
      - -84.7 ps, TNS -16 ns, hold -23.0 ps
-     -
+     - -156.1 ps, TNS -71.8 ns, hold -15.8 ps (4,005 hold buffers)
      - -107.6 ps, TNS -40.5 ns, hold -28.3 ps (4,444 hold buffers)
 
 T29's placement put the rank unit's loop (lane head selects to the pointer registers' ring state)
 at -93.1 ps, against -5.2 ps in T26 on an RTL that differs only outside the loop, so the loop's
-placement varies by some 90 ps from run to run.
+placement varies by some 90 ps from run to run. After the global route's repair T29 is led by the
+half control's release path (-156.1 ps), the lane phases (-126.9 ps) and the rank loop (-126.2 ps).
 
-T30's crossbar class at the global route improved from -94.1 to -67.8 ps before repair, and the
-injection fields from -62.6 to -17.5 ps. Three classes got worse. The pointer copies, fixed at their
+T29 and T30 differ only in the read pointer copies and the order of the lane buffers' and
+crossbar's flops. Between them the crossbar class before repair went from 778 failing endpoints at
+-185.3 ps to 115 at -67.8 ps (T26: 120 at -94.1 ps), so the bit-by-bit order is kept. The injection
+fields went from -62.6 ps in T26 to -15.7 and -17.5 ps with the relay. Against T26, three classes of T30 got worse. The pointer copies, fixed at their
 quarters of the lane buffer array, took the rank unit's late pop (-184.4 ps before repair). Column
 1's reset register, fixed between its banks, reached the read control's row selects 160.7 ps late.
 The rank loop stood at -160.7 ps before and -65.8 ps after repair (T26: -126.6 and -38.8). T31 takes

@@ -79,7 +79,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout, run T21) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database, whose incremental route has not yet been run to its end |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database: an edit session (`eco_timing.tcl`, setting `ECO_EDIT_ONLY=1` stops it after the edits) and an incremental detailed route in a session of its own (`eco_route.tcl`, about 34 GB) |
 | `make top-ir-probe` | static IR estimate of the placed top with sign-off's resistances, for comparing grids (not a sign-off figure) |
 | `make checks` | flat timing, idle power ratio and IR split on the routed levels |
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
