@@ -22,7 +22,12 @@ on run T21 before Revision 1, ended SIGNOFF FAIL on timing, clocks and electrica
 SS, hold -148.2 ps, port registers 127.7 ps from the mean). Revision 1's first routed layout, trial
 T26, routed with no violation and times at -116.6 ps setup at SS (TNS -27.5 ns) and -37.2 ps hold in
 the flow's own final report, with 941 pins over the 320 ps slew limit; these rows stand in
-`signoff/pending`.
+`signoff/pending`. The top's timing ECO (`make top-eco`) was run again on routed T26 (runs
+top_revision1.rst, "ECO on T26, second round"): its edits take setup at SS from -116.6 to -33.5 ps
+and hold to +1.4 ps (SS) and -0.0 ps (FF) before the new nets' parasitics, and bring the early port
+registers and the slow reg_clk pins within their limits with clock buffers. Its incremental route
+stopped once on the router's connectivity check (DRT-0206) after three iterations and was running
+again at this commit, so no routed ECO figure stands yet.
 
 Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
 spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
@@ -35,7 +40,12 @@ a registered clip, a fill table copy and per-bank control copies to T24's, with 
 out of repair): setup -84.7 ps after the global route's repair (TNS -16 ns; T24 -139.2 ps and -77 ns,
 T21's global route -237.5 ps and -589 ns), hold -23.0 ps with 4,236 hold buffers, 6 units of
 overflow. T26 is the first Revision 1 layout sent to detailed routing, at -84.7 ps against the -30 ps
-that the closure plan asks for before routing, to measure the routed correlation.
+that the closure plan asks for before routing, to measure the routed correlation. Trials T29 and T30
+(branches rev1-t29 and rev1-t30) reached the global route at -156.1 and -107.6 ps after repair: the
+inject relay and a bit-by-bit order of the lane buffers' and crossbar's flops fixed their classes
+(the crossbar from 778 failing endpoints at -185.3 ps to 115 at -67.8 ps), while the rank loop's
+placement varied by some 90 ps between runs. Trial T31 (branch rev1-t31) was in its tree stage at
+this commit.
 
 ## Targets and results
 
@@ -144,15 +154,21 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   ``rd_req_valid`` (-84.7 ps, design review R16, open because moving the release to the E0 register
   shifts the refill by one cycle at the ports), the lane phases from ``lane0_valid`` (-69.2 ps, on
   port registers that stand 87.7 ps before the clock's mean), the lane heads (-66.6 ps), the bank
-  pins' reset and injection fields (-62.9 ps, with fixes on branch rev1-t28 not yet run), the
-  segment scan (-51.7 ps) and the rank loop (-38.8 ps);
-- the top's timing ECO (`make top-eco`): on routed T26 its edit session took setup from -116.6 to
+  pins' reset and injection fields (-62.9 ps; the inject relay of trials T29 and T30 takes the
+  injection fields to -15.7 ps), the segment scan (-51.7 ps) and the rank loop (-38.8 ps, and up to
+  -126.2 ps in T29, whose loop was placed worse). T30's bit order fixes the crossbar class that
+  led routed T26; T29 to T31 are not routed;
+- the top's timing ECO (`make top-eco`): on routed T26 its edit session takes setup from -116.6 to
   -33.5 ps at SS and hold to +1.4 ps (SS) and -0.0 ps (FF), before the new nets' parasitics (446 slew
-  buffers, 167 delay cells, 1,551 faster cells); its incremental detailed route worked over the
-  whole die (39 GB on 6 threads) and was stopped unfinished, so no routed ECO figure stands;
+  buffers, 167 delay cells, 1,551 faster cells, 19 clock buffers on 17 early port registers, 8 for
+  clock slew, 6,838 nets to route again). What it leaves is the rank loop (35 endpoints from -33.5
+  ps), where clock skew and OCV between the lane head and pointer registers cost 62 ps. Its first
+  route was stopped, its second stopped on the router's connectivity check (DRT-0206) after three
+  iterations, and the third was running at this commit, so no routed ECO figure stands;
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
-  SS) and four reg_clk pins over the 60 ps clock slew at TT;
+  SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers
+  but not yet measured after its route;
 - electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps); T26's fifteen top
   scan outputs have no port buffer (fixed in the placement script, not yet run);
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
