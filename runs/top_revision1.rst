@@ -736,7 +736,8 @@ fields went from -62.6 ps in T26 to -15.7 and -17.5 ps with the relay. Against T
 quarters of the lane buffer array, took the rank unit's late pop (-184.4 ps before repair). Column
 1's reset register, fixed between its banks, reached the read control's row selects 160.7 ps late.
 The rank loop stood at -160.7 ps before and -65.8 ps after repair (T26: -126.6 and -38.8). T31 takes
-out the first two causes.
+out the first two causes. Its placement ended at -31.0 ps after repair (TNS -4.3 ns), led by the
+rank loop's ring state, and its global route was running when this record was written.
 
 The second round's route ran its first three iterations (41,913, 2,746 and 1,568 violations, 34.5
 GB at most) and then stopped on the router's own connectivity check::

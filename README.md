@@ -44,8 +44,9 @@ that the closure plan asks for before routing, to measure the routed correlation
 (branches rev1-t29 and rev1-t30) reached the global route at -156.1 and -107.6 ps after repair: the
 inject relay and a bit-by-bit order of the lane buffers' and crossbar's flops fixed their classes
 (the crossbar from 778 failing endpoints at -185.3 ps to 115 at -67.8 ps), while the rank loop's
-placement varied by some 90 ps between runs. Trial T31 (branch rev1-t31) was in its tree stage at
-this commit.
+placement varied by some 90 ps between runs. Trial T31 (branch rev1-t31, T30 with the read pointer
+copies left to the placer and T28's column reset regions taken out) stood at -31.0 ps after
+placement and was in its global route at this commit.
 
 ## Targets and results
 
@@ -98,9 +99,10 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
 | `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
 
-`make ci` passed from a clean clone with an empty HOME at commits dff6d9e, ac32737 and c84b646 (every
-check passed, the lock check being N/A outside the project's own workspace, about 20 minutes each);
-on c84b646 coverage was 99.2% of lines and 98.0% of branches and mutants 30 of 30 and 18 of 20.
+`make ci` passed from a clean clone with an empty HOME at commits dff6d9e, ac32737, c84b646 and
+92e2a25 (every check passed, the lock check being N/A outside the project's own workspace, about 20
+minutes each); on c84b646 coverage was 99.2% of lines and 98.0% of branches and mutants 30 of 30 and
+18 of 20.
 Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
 only when their content changes, so a checkout at another path reuses the stages. `build/` is where
 every result goes. It is never committed.
