@@ -452,6 +452,15 @@ typical-only views and are estimates.
      - 10
      -
      -
+   * - T31
+     - top
+     - global route and its repair (T30 with the pointer copies free and no column reset regions)
+     - -144.0
+     - -51,057
+     - -14.6
+     - 7
+     -
+     -
    * - S12
      - bank
      - whole sign-off on the views with input slew limits and the Revision 1 RTL (SIGNOFF PASS, 28 checks, with --record)

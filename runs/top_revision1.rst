@@ -737,7 +737,36 @@ quarters of the lane buffer array, took the rank unit's late pop (-184.4 ps befo
 1's reset register, fixed between its banks, reached the read control's row selects 160.7 ps late.
 The rank loop stood at -160.7 ps before and -65.8 ps after repair (T26: -126.6 and -38.8). T31 takes
 out the first two causes. Its placement ended at -31.0 ps after repair (TNS -4.3 ns), led by the
-rank loop's ring state, and its global route was running when this record was written.
+rank loop's ring state. At the global route it stood at -194.6 ps before repair (TNS -98.2 ns) and
+-144.0 ps after (TNS -51.1 ns), hold -14.6 ps with 3,834 buffers, 7 units of overflow. The crossbar
+class fell to 19 endpoints at -57.7 ps, and the clock gate copies' enables to 7 at -18.6 ps, but the
+lane heads (-144.0 ps), the half control (-131.0 ps), the segment scan (-115.7 ps), the read control
+(-99.4 ps) and the rank loop (-97.9 ps) were all placed worse than in T26. The units of the rank
+unit's loop and the half control are left to the placer, and their slack moves by up to 90 ps from
+run to run, which hides the gains of T29 to T31 in the worst slack. None of the three is better
+than T26 at the global route, so none was sent to detailed routing.
+
+ECO on T26, third round
+-----------------------
+
+The third round's edit session gave the second round's figures (6,838 nets to route again). Its
+route ran two iterations (41,911 and 2,733 violations) and stopped on the same check, on the same
+net::
+
+    Error: reg_clk 1 pin not visited #guides = 13
+    Error: checkConnectivity break, net reg_clk
+    Error: eco_route.tcl, 69 DRT-0206
+
+This time the net had kept its wires: the database written after the edits holds them as the full
+route left them (the port's pin on M6 at the west edge, a jog on M7 and 23.7 um of M6 to the clock
+buffer wire79795). The incremental route thus fails on this net whether its wires are kept or not,
+where the full route of T26 passed. The retry added after the second round, meant to route such a net
+again, never started, because the router prints these lines outside the log that the script reads
+back; it was taken out again. Both routes took
+about 75 minutes to reach the check, and no routed ECO database exists yet. The next step is to
+find what the router's connectivity check misses on this net (its pin lies on M6 against the die's
+edge, the wire climbs to M7), for example by routing the ECO database once with only this net's
+wires removed and its guides kept, before the whole route runs again.
 
 The second round's route ran its first three iterations (41,913, 2,746 and 1,568 violations, 34.5
 GB at most) and then stopped on the router's own connectivity check::

@@ -18,24 +18,8 @@ if { ![design_is_routed] } {
     if { !$failed } {
       break
     }
-    # A net that fails the router's connectivity check (DRT-0206) loses its
-    # wires and is routed again from its guides
-    set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $output]
-    foreach { line net_name } $broken {
-      set net [$block findNet $net_name]
-      if { $net eq "NULL" } {
-        set net [$block findNet [string map {\\ {}} $net_name]]
-      }
-      if { $net eq "NULL" } {
-        error "eco_route: no net $net_name in the database"
-      }
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco_route: $net_name routed again after a connectivity break"
-    }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { [llength $pins] == 0 && [llength $broken] == 0 } {
+    if { [llength $pins] == 0 } {
       error $message
     }
     foreach { line pin_name } $pins {

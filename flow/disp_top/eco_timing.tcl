@@ -697,9 +697,9 @@ foreach inst $::eco_cells {
 set path_iterator [odb::dbWirePathItr]
 set path_shape [odb::dbWirePathShape]
 set wire_path [odb::dbWirePath]
-# Nets with a port keep their wires: rerouted for a crossing, reg_clk's net
-# lost its port pin in the router's connectivity check (DRT-0206, second
-# round on T26), and the router mends a crossing on such a net by itself.
+# Nets with a port keep their wires, and the router mends a crossing on such
+# a net as a violation. The incremental route on T26 still stops on reg_clk's
+# net in the router's connectivity check (DRT-0206), kept or rerouted.
 set crossing_nets 0
 foreach net [$block getNets] {
   set wire [$net getWire]
