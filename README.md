@@ -26,8 +26,9 @@ the flow's own final report, with 941 pins over the 320 ps slew limit; these row
 top_revision1.rst, "ECO on T26, second round"): its edits take setup at SS from -116.6 to -33.5 ps
 and hold to +1.4 ps (SS) and -0.0 ps (FF) before the new nets' parasitics, and bring the early port
 registers and the slow reg_clk pins within their limits with clock buffers. Its incremental route
-stopped once on the router's connectivity check (DRT-0206) after three iterations and was running
-again at this commit, so no routed ECO figure stands yet.
+stopped twice on the router's connectivity check (DRT-0206) on the net from the reg_clk port, after
+two and three iterations (about 75 minutes each), whether that net's wires were kept or not, so no
+routed ECO figure stands yet.
 
 Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
 spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
@@ -45,8 +46,9 @@ that the closure plan asks for before routing, to measure the routed correlation
 inject relay and a bit-by-bit order of the lane buffers' and crossbar's flops fixed their classes
 (the crossbar from 778 failing endpoints at -185.3 ps to 115 at -67.8 ps), while the rank loop's
 placement varied by some 90 ps between runs. Trial T31 (branch rev1-t31, T30 with the read pointer
-copies left to the placer and T28's column reset regions taken out) stood at -31.0 ps after
-placement and was in its global route at this commit.
+copies left to the placer and T28's column reset regions taken out) reached -144.0 ps after the
+global route's repair. None of the three beats T26, whose placement of the rank loop and the half
+control was the best so far, so none was routed.
 
 ## Targets and results
 
@@ -159,14 +161,16 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   pins' reset and injection fields (-62.9 ps; the inject relay of trials T29 and T30 takes the
   injection fields to -15.7 ps), the segment scan (-51.7 ps) and the rank loop (-38.8 ps, and up to
   -126.2 ps in T29, whose loop was placed worse). T30's bit order fixes the crossbar class that
-  led routed T26; T29 to T31 are not routed;
+  led routed T26; T29 to T31 (-156.1, -107.6 and -144.0 ps after repair) are not routed, since the
+  placement of the rank loop, the lane heads and the half control, which are left to the placer,
+  moves their slack by up to 90 ps from run to run;
 - the top's timing ECO (`make top-eco`): on routed T26 its edit session takes setup from -116.6 to
   -33.5 ps at SS and hold to +1.4 ps (SS) and -0.0 ps (FF), before the new nets' parasitics (446 slew
   buffers, 167 delay cells, 1,551 faster cells, 19 clock buffers on 17 early port registers, 8 for
   clock slew, 6,838 nets to route again). What it leaves is the rank loop (35 endpoints from -33.5
   ps), where clock skew and OCV between the lane head and pointer registers cost 62 ps. Its first
-  route was stopped, its second stopped on the router's connectivity check (DRT-0206) after three
-  iterations, and the third was running at this commit, so no routed ECO figure stands;
+  route was stopped, and its second and third stopped on the router's connectivity check
+  (DRT-0206) on the reg_clk port's net, so no routed ECO figure stands;
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
   SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers
