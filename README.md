@@ -64,7 +64,7 @@ control was the best so far, so none was routed.
 | setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps, TNS -27.5 ns in the flow's final report (T26; -84.7 ps at its global route after repair) | bank run S12, top runs T21 and T26 |
 | hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -37.2 ps SS, -27.0 ps FF in the flow's final report, with 4,236 hold buffers (T26) | bank run S12, top runs T21 and T26 |
 | port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within | bank run S2, top runs T21 and T26 (sign-off) |
-| SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% | `scripts/slvt_share.tcl` on runs S11 and T21 |
+| SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% (T21), 4.4% (T26, 4,945 of 112,762 standard cells) | `scripts/slvt_share.tcl` on runs S11, T21 and T26 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
 | IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
@@ -178,7 +178,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
 - electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps); T26's fifteen top
   scan outputs have no port buffer (fixed in the placement script, not yet run);
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
-- the idle power ratio (14.6% in T21) and the SLVT share are not measured on Revision 1;
+- the idle power ratio (14.6% in T21) is not measured on Revision 1 (the SLVT share of routed T26 is
+  4.4%, and the ECO's edits would take it to 5.0%);
 - the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
   have no region (design review R14).
 
