@@ -763,10 +763,13 @@ buffer wire79795). The incremental route thus fails on this net whether its wire
 where the full route of T26 passed. The retry added after the second round, meant to route such a net
 again, never started, because the router prints these lines outside the log that the script reads
 back; it was taken out again. Both routes took
-about 75 minutes to reach the check, and no routed ECO database exists yet. The next step is to
-find what the router's connectivity check misses on this net (its pin lies on M6 against the die's
-edge, the wire climbs to M7), for example by routing the ECO database once with only this net's
-wires removed and its guides kept, before the whole route runs again.
+about 75 minutes to reach the check, and no routed ECO database exists yet. A probe then ran the router on T26's unchanged final database, in a scratch session with 12 threads
+and the end iteration set to 1: its iterations 0 and 1 and the post-processing passed the check
+(58 violations left, 56 minutes, 39.6 GB at most). The failure therefore comes with the ECO's
+changes, in the third or fourth iteration, where the router rips up wires around violations, and
+not from the net as routed. The next step is to find which new cell or rerouted net stands next to
+the reg_clk port's wire (its pin lies on M6 against the die's west edge, with a jog on M7) and keep
+new cells clear of it, before the whole route runs again.
 
 The second round's route ran its first three iterations (41,913, 2,746 and 1,568 violations, 34.5
 GB at most) and then stopped on the router's own connectivity check::
