@@ -765,9 +765,9 @@ again, never started, because the router prints these lines outside the log that
 back; it was taken out again. Both routes took
 about 75 minutes to reach the check, and no routed ECO database exists yet. A probe then ran the router on T26's unchanged final database, in a scratch session with 12 threads
 and the end iteration set to 1: its iterations 0 and 1 and the post-processing passed the check
-(58 violations left, 56 minutes, 39.6 GB at most). The failure therefore comes with the ECO's
-changes, in the third or fourth iteration, where the router rips up wires around violations, and
-not from the net as routed. The next step is to find which new cell or rerouted net stands next to
+(58 violations left, 56 minutes, 39.6 GB at most). The net as routed thus passes the check. The
+probe did not reach the third and fourth iterations, in which the ECO routes failed and the router
+rips up wires around violations, so the failure most likely comes with the ECO's changes there. The next step is to find which new cell or rerouted net stands next to
 the reg_clk port's wire (its pin lies on M6 against the die's west edge, with a jog on M7) and keep
 new cells clear of it, before the whole route runs again.
 
