@@ -4,6 +4,11 @@ read_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Port nets that the ECO left wired are held as fixed shapes while the
+# router runs (port_hold.tcl)
+source $::env(DESIGN_DIR)/port_hold.tcl
+set held_nets [port_hold $block]
+
 # Without a changed net every wire stands as it is
 if { ![design_is_routed] } {
   # The router can stop on a pin without an access point on a net that the
@@ -52,6 +57,9 @@ if { ![design_is_routed] } {
   puts "eco_route: $violations routing violations left ($drc_report)"
 }
 puts "eco_route: detailed route took [expr { [clock seconds] - $start }] s"
+
+# The held port nets back to the router's kind, with their wires
+port_release $held_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect

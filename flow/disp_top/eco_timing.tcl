@@ -774,6 +774,9 @@ global_route -end_incremental -congestion_iterations 10
 step_done "incremental global route"
 
 clock_freeze 0
+# The new clock buffers' supplies, which the connection above skipped while
+# the tree was held
+global_connect
 puts "eco_timing: before: $slack_before ps"
 puts "eco_timing: after the edits: $slack_edited ps (new nets without parasitics)"
 
