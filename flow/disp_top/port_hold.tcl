@@ -82,6 +82,9 @@ proc port_hold { block } {
         odb::dbSBox_create $swire $object $xlo $ylo $xhi $yhi NONE
       }
     }
+    # The router reads no guide of a special net (DRT-0218); a held net
+    # needs none again
+    $net clearGuides
     $net setSpecial
     lappend held $net
   }
