@@ -750,8 +750,8 @@ ECO on T26, third round
 -----------------------
 
 The third round's edit session gave the second round's figures (6,838 nets to route again). Its
-route ran two iterations (41,911 and 2,733 violations) and stopped on the same check, on the same
-net::
+route ran four iterations (41,911, 2,733 and 1,569 violations at the ends of the first three, 258
+at the end of the fourth) and stopped on the same check, on the same net::
 
     Error: reg_clk 1 pin not visited #guides = 13
     Error: checkConnectivity break, net reg_clk

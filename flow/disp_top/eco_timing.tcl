@@ -3,7 +3,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set base $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base
+# ECO_FROM names the flow variant whose final database the round starts from
+# (base: the routed top; eco: a second round on the first round's result).
+# New cells and nets are named ECO_PREFIX_*, eco_* in the first round.
+set from base
+if { [info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "" } {
+  set from $::env(ECO_FROM)
+}
+set ::eco_prefix eco
+if { [info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne "" } {
+  set ::eco_prefix $::env(ECO_PREFIX)
+}
+set base $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$from
 read_db $base/6_final.odb
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
@@ -73,8 +84,8 @@ set ::eco_cells {}
 proc add_cell { master net loads x y kind } {
   set block [ord::get_db_block]
   set index [llength $::eco_cells]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_${kind}_$index"]
-  set output [odb::dbNet_create $block "eco_${kind}_net_$index"]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${::eco_prefix}_${kind}_$index"]
+  set output [odb::dbNet_create $block "${::eco_prefix}_${kind}_net_$index"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output

@@ -7,8 +7,9 @@
 # net is special for the route, with its wire's shapes copied into special
 # wiring that the router keeps clear of, and is given back after it with its
 # wire as it was. A port net with an M1 or M2 shape or a V1 or V2 via over a
-# new cell (eco_*) stays with the router, which must move it off the cell's
-# pins; so does a net without a wire (the ECO routes it again).
+# new cell stays with the router, which must move it off the cell's
+# pins; so does a net without a wire (the ECO routes it again). The new
+# cells are those named ECO_PREFIX_* (eco_* by default).
 
 proc port_hold_over { rect cells } {
   lassign $rect sxlo sylo sxhi syhi
@@ -23,11 +24,15 @@ proc port_hold_over { rect cells } {
 
 # Returns the held nets
 proc port_hold { block } {
+  set prefix eco
+  if { [info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne "" } {
+    set prefix $::env(ECO_PREFIX)
+  }
   set micron [$block getDbUnitsPerMicron]
   set margin [expr { round(0.1 * $micron) }]
   set new_cells {}
   foreach inst [$block getInsts] {
-    if { [string match "eco_*" [$inst getName]] } {
+    if { [string match "${prefix}_*" [$inst getName]] } {
       set box [$inst getBBox]
       lappend new_cells [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
         [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
