@@ -4,10 +4,35 @@ read_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Port nets that the ECO left wired are held as fixed shapes while the
-# router runs (port_hold.tcl)
-source $::env(DESIGN_DIR)/port_hold.tcl
-set held_nets [port_hold $block]
+# The route is a whole detailed route from the guides that the edit session's
+# incremental global route left in the database: every signal and clock wire
+# is taken out first. An incremental route (ECO_ROUTE=incremental) keeps the
+# wires of the nets that the ECO did not change, and holds the port nets that
+# kept theirs as fixed shapes (port_hold.tcl). On T26 it failed four times:
+# twice on the router's connectivity check at reg_clk's port (DRT-0206), once
+# on guides of the held nets (DRT-0218), and once with 2,098 violations that
+# no iteration after the eighth reduced, followed by a crash while the router
+# wrote its access points back after a retry for DRT-1231.
+set held_nets {}
+if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental" } {
+  source $::env(DESIGN_DIR)/port_hold.tcl
+  set held_nets [port_hold $block]
+} else {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni { SIGNAL CLOCK } } {
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      error "eco_route: net [$net getName] has no global route guide"
+    }
+  }
+  puts "eco_route: wires of $cleared nets taken out for a whole detailed route"
+}
 
 # Without a changed net every wire stands as it is
 if { ![design_is_routed] } {
@@ -59,7 +84,9 @@ if { ![design_is_routed] } {
 puts "eco_route: detailed route took [expr { [clock seconds] - $start }] s"
 
 # The held port nets back to the router's kind, with their wires
-port_release $held_nets
+if { [llength $held_nets] > 0 } {
+  port_release $held_nets
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
