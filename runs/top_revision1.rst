@@ -783,3 +783,33 @@ reach the port's pin on M7 again. Nets with a port now keep their wires (the rou
 on them as a violation), and a net that breaks the check loses its wires and is routed again from
 its guides, as a pin without an access point already was. The round was run again from its edits
 (third round).
+
+ECO on T26, fourth round: held port nets
+----------------------------------------
+
+The fourth round kept the third round's edits (the database written after them) and changed only the
+route. Port nets whose wires the ECO had kept, 3,005 of them, were held through the route as special
+nets, their wires copied into special wiring that the router keeps clear of, and given back after it
+(``flow/disp_top/port_hold.tcl``); 14 port nets with an M1 or M2 shape over a new cell were left to
+the router. The cause that this aimed at: the router of this OpenROAD build seeds the pin ties of
+kept vias only for instance pins, so a two-pin net whose port is reached by a bare via (reg_clk's
+VIA67 onto its M6 pin) loses that tie in any later window over it, which the connectivity check
+then reports (an upstream fix, "drt: mark vias landing on dbBTerms as pin-connected", describes this
+case; this build predates it).
+
+The first start stopped at once on the held nets' global route guides (``DRT-0218 Guide is not
+connected to design``), since the router reads no guide of a special net; the guides of held nets
+are now cleared. The second start ran two iterations (42,566 and 2,724 violations), then stopped on
+a pin without an access point (``DRT-1231`` at ``g_lane[1].u_route_store.entry[2054]/SE``, net78607).
+The retry took that net's wires out and ran the router again from the start: 44,684, 4,834, 3,621,
+2,355 and 2,212 violations, then 2,098 from the eighth iteration to the sixty-fourth, without any
+change. Of the 1,476 nets in those violations, 44 have a port, 726 kept their wires and 657 were
+routed again; 355 involve the supply rails. After its last iteration the router crashed while
+writing its pin access points back to the database (signal 11 in
+``drt::io::Writer::updateDbAccessPoints``, after the retry), so no database was written. The
+route took 1 hour 55 minutes in all, at 12 threads and 37.9 GB at most.
+
+The incremental route has now failed four times on this top. The ECO's route is therefore a whole
+detailed route from the guides that the edit session's incremental global route leaves in the
+database: every signal and clock wire is taken out first, as the full route of T26 (which ended
+with no violation) was run. The incremental route stays as ``ECO_ROUTE=incremental``.
