@@ -807,7 +807,7 @@ change. Of the 1,476 nets in those violations, 44 have a port, 726 kept their wi
 routed again; 355 involve the supply rails. After its last iteration the router crashed while
 writing its pin access points back to the database (signal 11 in
 ``drt::io::Writer::updateDbAccessPoints``, after the retry), so no database was written. The
-route took 1 hour 55 minutes in all, at 12 threads and 37.9 GB at most.
+route took about two hours in all, at 12 threads and 37.9 GB at most.
 
 The incremental route has now failed four times on this top. The ECO's route is therefore a whole
 detailed route from the guides that the edit session's incremental global route leaves in the
