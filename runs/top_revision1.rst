@@ -813,3 +813,51 @@ The incremental route has now failed four times on this top. The ECO's route is 
 detailed route from the guides that the edit session's incremental global route leaves in the
 database: every signal and clock wire is taken out first, as the full route of T26 (which ended
 with no violation) was run. The incremental route stays as ``ECO_ROUTE=incremental``.
+
+ECO on T26, fifth round: whole route
+------------------------------------
+
+The fifth round kept the same edits and routed the whole top again from the guides of the edit
+session's incremental global route (``eco_route.tcl``, wires of 108,672 nets taken out first). The
+router ran 15 iterations (55,923, 10,964, 8,396 and 802 violations after the first four; T26's own
+route: 54,421, 11,247, 7,837 and 800) and ended with no violation, in 1 hour 36 minutes at 12
+threads and 37.5 GB at most; with fill, the step took 5,947 s. The flow's final report, the GDS and
+a sign-off run of the timing, electrical, parasitics and corners checks (``signoff run
+signoff/disp_top.toml --only slack,clocks,electrical,routing,parasitics,corners -D top_results=...``
+on the ECO's folder) followed.
+
+=====================================  ===================================  =====================================
+figure                                 routed T26 (sign-off)                T26 after the ECO (sign-off)
+=====================================  ===================================  =====================================
+setup at SS                            -116.6 ps, 1,202 endpoints,          -134.3 ps, 436 of 63,087 endpoints,
+                                       TNS -27.8 ns                         TNS -6.09 ns
+hold at SS / TT / FF                   -20.5 / - / -27.0 ps                 -6.5 / -19.4 / -26.5 ps (3, 2 and 6
+                                       (7 and 34 endpoints)                 endpoints, one scan path)
+pins over the 320 ps slew at SS        927 (worst 540.1 ps)                 188 (worst 629.9 ps)
+port registers from the clock's mean   108.2 ps on one register             -35.8 to +36.0 ps at SS, -33.3 to
+                                                                            +32.5 ps at FF (flow's report)
+=====================================  ===================================  =====================================
+
+What leads after the ECO, from the flow's final report at SS::
+
+    u_registers.inject_fields[12] -> u_bank0/inject_bit0[7]      -134.3 ps
+      place72550/Y (BUFx12f)  1404.6
+      eco_slew_155/Y (BUFx4f)  1656.5   (251.9 ps: the new buffer and the wire to it)
+    u_registers.inject_fields[7]  -> u_bank0                     -99.2 ps
+    g_lane[1].u_lane.read_pointer[1] -> u_crossbar.g_bus[3].bus_data[105]   -93.5 ps
+
+Hold: the scan path ``u_reg_bridge.reg_rdata[15]`` to ``request_level/SI`` on reg_clk (-26.5 ps at
+FF, the only hold miss at sign-off), and in the flow's report the lane 1 input ``lane1_expert1[1]`` to
+``beat_fields[6]`` (-20.5 ps at SS) and the segment scan's rows into the segment table buffers (-17.8
+ps at FF).
+
+The ECO fixed what it aimed at in the classes it measured: the failing endpoints fell from 1,202 to
+436 and the total from -27.8 to -6.1 ns, the early port registers came within the window (the
+largest offset 36.0 ps against 44.4), the slew pins fell from 927 to 188, and hold from 41
+endpoints to 6. Its worst slack got worse. The edits were sized on the parasitics of T26's route,
+and the whole route then laid every net anew. A slew buffer stands beside its slow loads, so the
+long wire from the driver stays in front of it: on the injection field to u_bank0 the buffer and
+its wire take 251.9 ps, and the slew limit's worst pins are now the slew buffers' own inputs
+(eco_slew_54/A 629.9 ps). A slew buffer belongs at the driver's end of a long net, or halfway, not
+beside the loads; and a second round on this database (``ECO_FROM=eco ECO_PREFIX=eco2``) would size
+on the parasitics of the route it changes.
