@@ -434,6 +434,15 @@ typical-only views and are estimates.
      -
      - 0 (router)
      - 19,313 um2 standard cells
+   * - T26 ECO
+     - top
+     - timing ECO on routed T26 (fifth round: edits, whole detailed route from the edit session's guides, 0 violations), sign-off slack, electrical, parasitics and corners
+     - -134.3 at sign-off
+     - -6,093 at sign-off
+     - -6.5 (SS), -26.5 (FF) at sign-off
+     -
+     - 0 (router)
+     - 19,377 um2 standard cells
    * - T29
      - top
      - global route and its repair (T26 with the inject relay per half and the column reset regions)
