@@ -117,8 +117,8 @@ proc clock_cell { master net loads x y kind } {
 
 # Slew against the extracted wires, as on the bank. A driver too weak for
 # its whole net gets a buffer beside it that takes every load, otherwise the
-# slow loads get one beside them. Clock nets and the clock gates' pins stay
-# as built.
+# slow loads get one halfway between the driver and them. Clock nets and the
+# clock gates' pins stay as built.
 set slew_limit 320.0
 set slow_nets [dict create]
 sta::redirect_string_begin
@@ -170,6 +170,16 @@ dict for {net_name net} $slow_nets {
   if { $driver ne "" && [get_property $driver slew_max] > 0.7 * $slew_limit } {
     set loads $all_loads
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  } elseif { $driver ne "" } {
+    # Halfway between the driver and the slow loads, as a repeater: beside
+    # the loads the long wire stayed in front of the buffer (T26's ECO, whose
+    # worst path after its route ran through such a buffer and its wire,
+    # 251.9 ps, and whose worst slew pins were those buffers' inputs)
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    if { $found } {
+      set x [expr { ($x + $driver_x) / 2.0 }]
+      set y [expr { ($y + $driver_y) / 2.0 }]
+    }
   }
   add_cell BUFx4f_ASAP7_75t_L $db_net $loads $x $y slew
   incr slew_buffers
