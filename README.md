@@ -22,13 +22,22 @@ on run T21 before Revision 1, ended SIGNOFF FAIL on timing, clocks and electrica
 SS, hold -148.2 ps, port registers 127.7 ps from the mean). Revision 1's first routed layout, trial
 T26, routed with no violation and times at -116.6 ps setup at SS (TNS -27.5 ns) and -37.2 ps hold in
 the flow's own final report, with 941 pins over the 320 ps slew limit; these rows stand in
-`signoff/pending`. The top's timing ECO (`make top-eco`) was run again on routed T26 (runs
-top_revision1.rst, "ECO on T26, second round"): its edits take setup at SS from -116.6 to -33.5 ps
-and hold to +1.4 ps (SS) and -0.0 ps (FF) before the new nets' parasitics, and bring the early port
-registers and the slow reg_clk pins within their limits with clock buffers. Its incremental route
-stopped twice on the router's connectivity check (DRT-0206) on the net from the reg_clk port, after
-two and three iterations (about 75 minutes each), whether that net's wires were kept or not, so no
-routed ECO figure stands yet.
+`signoff/pending`. The top's timing ECO (`make top-eco`) on routed T26 (runs/top_revision1.rst,
+"ECO on T26, fifth round") edits the routed database and routes the whole top again from the edit
+session's guides, with no violation: at sign-off setup is -134.3 ps at SS on 436 of 63,087
+endpoints (TNS -6.1 ns, from -116.6 ps on 1,202 endpoints and -27.8 ns), hold misses only on one
+scan path of the register bridge (-26.5 ps at FF), 188 pins remain over the slew limit (927 before),
+and the port registers stand within 36 ps of the clock's mean in the flow's report. Its worst path
+runs through one of its own slew buffers, placed beside a bank pin at the end of a long wire; the
+ECO now puts such buffers halfway (not yet run). Its incremental route had failed four times
+(records, rounds two to four).
+
+Release 1.0 is not declared. Its `make -j3 -k signoff` from a clean checkout of commit 3c6f9f6 with
+an empty build folder started on 2026-12-26 at 18:21 UTC; the bank's whole sign-off in it ended
+SIGNOFF PASS (29 checks, setup +3.3 ps and hold +7.8 ps, as in S12), and the top was in its placement
+when this state was written. A Revision 1 top with its ECO takes longer than one working session
+(placement about 70 minutes, detailed route about 2.4 hours, the ECO's route about 1.6 hours, the
+top's sign-off about 70 minutes), so the run continues from its finished stages.
 
 Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
 spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
@@ -61,15 +70,15 @@ control was the best so far, so none was routed.
 | cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers (T22) | top trial T22 |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps, TNS -27.5 ns in the flow's final report (T26; -84.7 ps at its global route after repair) | bank run S12, top runs T21 and T26 |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -37.2 ps SS, -27.0 ps FF in the flow's final report, with 4,236 hold buffers (T26) | bank run S12, top runs T21 and T26 |
-| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within | bank run S2, top runs T21 and T26 (sign-off) |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps on 1,202 endpoints at sign-off (T26; -84.7 ps at its global route after repair), after the top's ECO -134.3 ps on 436 endpoints, TNS -6.1 ns | bank runs S12 and the release run, top runs T21, T26 and T26 ECO (sign-off) |
+| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -20.5 ps SS, -27.0 ps FF at sign-off (T26), after the top's ECO -6.5 ps SS and -26.5 ps FF on one scan path (6 endpoints) | bank run S12, top runs T21, T26 and T26 ECO (sign-off) |
+| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within; after the top's ECO all 2,954 within -35.8 to +36.0 ps at SS and -33.3 to +32.5 ps at FF (flow's report) | bank run S2, top runs T21, T26 (sign-off) and T26 ECO (flow) |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% (T21), 4.4% (T26, 4,945 of 112,762 standard cells) | `scripts/slvt_share.tcl` on runs S11, T21 and T26 |
 | idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
 | IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass; slack, clocks and electrical open | top run T21 |
-| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank run S12 (`--record`) on the Revision 1 RTL |
+| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; 29 in the release run's `make signoff` from a clean checkout (commit 3c6f9f6) | bank run S12 (`--record`) on the Revision 1 RTL, release run |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors that no port shows, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of trial T26 with the capacity run's large clips |
 | coverage of lines and branches | 90% | 99.2% of lines, 98.0% of branches | `signoff run ... --only coverage` on the RTL of trial T26 |
 
@@ -90,9 +99,9 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bank through global placement with its floorplan checks, the top's floorplan with its check (banks, ports, spine, stage regions), and `signoff run --early` on both levels |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout, run T21) |
+| `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout before Revision 1, run T21; Revision 1 with the top's ECO takes longer, about 10 hours by its stages) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database: an edit session (`eco_timing.tcl`, setting `ECO_EDIT_ONLY=1` stops it after the edits) and an incremental detailed route in a session of its own (`eco_route.tcl`, about 34 GB) |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database: an edit session (`eco_timing.tcl`, setting `ECO_EDIT_ONLY=1` stops it after the edits) and a whole detailed route from its guides in a session of its own (`eco_route.tcl`, about 1.6 hours on 12 threads and 37 GB; `ECO_ROUTE=incremental` keeps unchanged wires, which failed on T26) |
 | `make top-ir-probe` | static IR estimate of the placed top with sign-off's resistances, for comparing grids (not a sign-off figure) |
 | `make checks` | flat timing, idle power ratio and IR split on the routed levels |
 | `scripts/fourstate_reset.sh` | four-state reset simulation of the RTL in Icarus |
@@ -165,21 +174,28 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   placement of the rank loop, the lane heads and the half control, which are left to the placer,
   moves their slack by up to 90 ps from run to run;
 - the top's timing ECO (`make top-eco`): on routed T26 its edit session takes setup from -116.6 to
-  -33.5 ps at SS and hold to +1.4 ps (SS) and -0.0 ps (FF), before the new nets' parasitics (446 slew
-  buffers, 167 delay cells, 1,551 faster cells, 19 clock buffers on 17 early port registers, 8 for
-  clock slew, 6,838 nets to route again). What it leaves is the rank loop (35 endpoints from -33.5
-  ps), where clock skew and OCV between the lane head and pointer registers cost 62 ps. Its first
-  route was stopped, and its second and third stopped on the router's connectivity check
-  (DRT-0206) on the reg_clk port's net, so no routed ECO figure stands;
+  -33.5 ps at SS before the new nets' parasitics (446 slew buffers, 167 delay cells, 1,551 faster
+  cells, 19 clock buffers on 17 early port registers, 8 for clock slew). Routed again as a whole
+  (no violation), T26 measures at sign-off -134.3 ps setup at SS on 436 endpoints (TNS -6.1 ns):
+  the injection fields to u_bank0 through a slew buffer beside the bank pin (-134.3 and -99.2 ps),
+  then the crossbar from lane 1's read pointer (-93.5 ps); what its edits left before the route
+  was the rank loop (-33.5 ps), where clock skew and OCV between the lane head and pointer registers
+  cost 62 ps. A second round on the routed ECO database (`ECO_FROM=eco ECO_PREFIX=eco2`) and the
+  halfway slew buffers are not yet run;
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
-  SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers
-  but not yet measured after its route;
-- electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps); T26's fifteen top
-  scan outputs have no port buffer (fixed in the placement script, not yet run);
+  SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers;
+  after its route the port registers stand within 36 ps of the mean in the flow's report (sign-off's
+  clocks check on it had not ended when this state was written);
+- electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps), 188 after the ECO
+  (worst 629.9 ps, on the ECO's own slew buffers' inputs); T26's fifteen top scan outputs have no
+  port buffer (fixed in the placement script, which the release run uses);
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
 - the idle power ratio (14.6% in T21) is not measured on Revision 1 (the SLVT share of routed T26 is
-  4.4%, and the ECO's edits would take it to 5.0%);
+  4.4%, and the ECO's edits take it to 5.0%);
+- release 1.0: its `make signoff` from a clean checkout (commit 3c6f9f6) is under way (above); the
+  hand-off views, pin order, integration notes and floorplan record still give runs S11 and T21
+  until it ends;
 - the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
   have no region (design review R14).
 
