@@ -483,4 +483,4 @@ typical-only views and are estimates.
 Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
 ``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
 ``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
-``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T31, T26 routed and its ECO), ``protocol_models.rst`` and ``bench_mutants.rst``.
+``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T31, T26 routed and its ECO), ``release.rst`` (release 1.0's run), ``protocol_models.rst`` and ``bench_mutants.rst``.

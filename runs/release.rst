@@ -20,3 +20,6 @@ with the same figures as run S12 (setup +3.3 ps and hold +7.8 ps at sign-off, di
 area 3,457.9 um2, strip 75.22 cycles, read latency 7).
 
 Top (``disp_top``): in its global placement at 20:40, about 20 minutes after its floorplan.
+
+``signoff run signoff/disp_bank.toml --release`` in the release clone, after the bank's run above:
+``SIGNOFF PASS disp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.

@@ -861,3 +861,10 @@ its wire take 251.9 ps, and the slew limit's worst pins are now the slew buffers
 (eco_slew_54/A 629.9 ps). A slew buffer belongs at the driver's end of a long net, or halfway, not
 beside the loads; and a second round on this database (``ECO_FROM=eco ECO_PREFIX=eco2``) would size
 on the parasitics of the route it changes.
+
+A second round's edits, tried without placing or routing them (``ECO_FROM=eco ECO_PREFIX=eco2
+ECO_EDIT_ONLY=1``, with slew buffers halfway between driver and loads), on the routed ECO database
+and its own parasitics: setup at SS from -134.3 to -64.7 ps and hold from -20.5 (SS) and -26.5 ps
+(FF) to +2.3 and +1.0 ps, before the new nets' parasitics, with 166 slew buffers, 17 delay cells and
+317 faster cells (312 of another threshold voltage, SLVT 5,815 of 113,569); no port register stood
+outside the window. Its route (a whole route, about 1.6 hours) was not run in this session.
