@@ -838,6 +838,11 @@ port registers from the clock's mean   108.2 ps on one register             -35.
                                                                             +32.5 ps at FF (flow's report)
 =====================================  ===================================  =====================================
 
+Sign-off's clocks check passed on this database in all items (port registers within R6's 44.4 ps
+of the mean at every corner, clock-pin slew within 60 ps), and asked for its pending row to be
+removed (``fail pending/*: nothing fails under the pending row disp_top:clocks: remove the row``);
+the row was removed.
+
 What leads after the ECO, from the flow's final report at SS::
 
     u_registers.inject_fields[12] -> u_bank0/inject_bit0[7]      -134.3 ps

@@ -27,7 +27,7 @@ the flow's own final report, with 941 pins over the 320 ps slew limit; these row
 session's guides, with no violation: at sign-off setup is -134.3 ps at SS on 436 of 63,087
 endpoints (TNS -6.1 ns, from -116.6 ps on 1,202 endpoints and -27.8 ns), hold misses only on one
 scan path of the register bridge (-26.5 ps at FF), 188 pins remain over the slew limit (927 before),
-and the port registers stand within 36 ps of the clock's mean in the flow's report. Its worst path
+and sign-off's clocks check passes (port registers within 36 ps of the clock's mean). Its worst path
 runs through one of its own slew buffers, placed beside a bank pin at the end of a long wire; the
 ECO now puts such buffers halfway (not yet run). Its incremental route had failed four times
 (records, rounds two to four).
@@ -185,8 +185,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
 - the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
   one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
   SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers;
-  after its route the port registers stand within 36 ps of the mean in the flow's report (sign-off's
-  clocks check on it had not ended when this state was written);
+  after its route sign-off's clocks check passes on T26 (port registers within 36 ps of the mean in
+  the flow's report), and its pending row was removed; the release run measures its own layout;
 - electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps), 188 after the ECO
   (worst 629.9 ps, on the ECO's own slew buffers' inputs); T26's fifteen top scan outputs have no
   port buffer (fixed in the placement script, which the release run uses);
