@@ -838,9 +838,9 @@ port registers from the clock's mean   108.2 ps on one register             -35.
                                                                             +32.5 ps at FF (flow's report)
 =====================================  ===================================  =====================================
 
-Sign-off's clocks check passed on this database in all items (port registers within R6's 44.4 ps
-of the mean at every corner, clock-pin slew within 60 ps), and asked for its pending row to be
-removed (``fail pending/*: nothing fails under the pending row disp_top:clocks: remove the row``);
+Sign-off's clocks check passed every item of its own on this database (16 of 17; the flow's report
+puts the port registers within 36 ps of the mean at SS and FF, against R6's 44.4 ps), and failed
+only the pending row, which it asked to be removed (``fail pending/*: nothing fails under the pending row disp_top:clocks: remove the row``);
 the row was removed.
 
 What leads after the ECO, from the flow's final report at SS::
