@@ -19,7 +19,7 @@ Bank (``disp_bank``): the whole ``signoff run`` inside ``make signoff`` ended at
 with the same figures as run S12 (setup +3.3 ps and hold +7.8 ps at sign-off, die 11,816 um2, cell
 area 3,457.9 um2, strip 75.22 cycles, read latency 7).
 
-Top (``disp_top``): in its global placement at 20:40, about 20 minutes after its floorplan.
+Top (``disp_top``): in its global placement at 21:40 (started at about 20:35, after its floorplan), when this session's record was written. The run goes on from its finished stages in the next session.
 
 ``signoff run signoff/disp_bank.toml --release`` in the release clone, after the bank's run above:
 ``SIGNOFF PASS disp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.

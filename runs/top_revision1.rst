@@ -838,6 +838,8 @@ port registers from the clock's mean   108.2 ps on one register             -35.
                                                                             +32.5 ps at FF (flow's report)
 =====================================  ===================================  =====================================
 
+The sign-off run's verdict: ``SIGNOFF FAIL disp_top (not signed off): 3 passed; failed: clocks;
+open: slack, electrical`` with parasitics, corners and routing (6 of 6 items, 4,491 s) passing.
 Sign-off's clocks check passed every item of its own on this database (16 of 17; the flow's report
 puts the port registers within 36 ps of the mean at SS and FF, against R6's 44.4 ps), and failed
 only the pending row, which it asked to be removed (``fail pending/*: nothing fails under the pending row disp_top:clocks: remove the row``);
