@@ -875,3 +875,37 @@ and its own parasitics: setup at SS from -134.3 to -64.7 ps and hold from -20.5 
 (FF) to +2.3 and +1.0 ps, before the new nets' parasitics, with 166 slew buffers, 17 delay cells and
 317 faster cells (312 of another threshold voltage, SLVT 5,815 of 113,569); no port register stood
 outside the window. Its route (a whole route, about 1.6 hours) was not run in this session.
+
+Own checks on T26 after the ECO
+-------------------------------
+
+The project's flat timing and idle power checks ran on the routed ECO database of T26 with the
+bank's ECO netlist and SPEF of run S12 (``make check-flat-timing check-idle-power
+checks_top_results=...``, run T26 ECO).
+
+======================================  ==============================  ==============================
+figure                                  SS                              FF
+======================================  ==============================  ==============================
+setup, func                             -162.8 ps, 424 endpoints        +148.3 ps
+                                        (TNS -6.14 ns)
+hold, func                              -26.5 ps, 286 endpoints         -26.5 ps, 189 endpoints
+setup and hold, shift                   pass (hold +0.3 ps)             pass (hold +7.7 ps)
+port registers from the mean            75.6 ps, 827 of 16,324 over     64.2 ps, 118 over
+======================================  ==============================  ==============================
+
+Flat setup leads on the same path as sign-off (``u_bank0/inject_index0[7]``, -162.8 ps against
+-134.3 ps through the bank's view). The hold misses and the skew are what the bank's views hide:
+bank 6's output registers are clocked at 741 ps at SS and its read relay's registers at 912 ps,
+so a two-cell return path misses hold by 26.5 ps, and the latest port registers are write relay
+registers (``u_write_relay_west.g_bus[1].payload[220]``, 75.6 ps after the mean). Sign-off reads
+the bank through its Liberty view and passes those paths. 433 top and 1,288 bank drivers had no
+parasitics annotated in each session (their nets are left at wire-load zero), so the flat figures
+are a little optimistic on those nets.
+
+The idle power check first failed on this database: the tree's 4,083 leaf copies of the clock gates
+have no RTL name, so only 93.3% of registers, gates and memory outputs took the bench's activity
+(the check asks for 95%). The check now gives a copy the duty of the register that drives its
+enable through buffers and inverters, and the copy's output two edges in each enabled cycle. 1,676
+of the copies reach such a register; the timer propagates the rest from their enables' logic. With
+96.1% annotated: idle 35.48 mW against 255.82 mW in the workload, 13.9% (limit 15%), the clock
+tree 31.60 and 55.76 mW of them.

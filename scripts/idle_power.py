@@ -216,6 +216,7 @@ def finish_power(process, log, log_path):
     log.close()
     groups = {}
     annotated = None
+    copies = None
     errors = []
     done = False
     with open(log_path) as lines:
@@ -227,6 +228,8 @@ def finish_power(process, log, log_path):
                 groups[words[2]] = float(words[3]) * 1000.0
             elif words[1] == "annotated":
                 annotated = [int(word) for word in words[2:10]]
+            elif words[1] == "copies":
+                copies = int(words[2])
             elif words[1] == "error":
                 errors.append(" ".join(words[2:]))
             elif words[1] == "done":
@@ -238,10 +241,10 @@ def finish_power(process, log, log_path):
     for group in ("Total", "Macro", "Pad", "Clock"):
         if group not in groups:
             raise CheckError(f"no {group} power in {shown(log_path)}")
-    if annotated is None:
+    if annotated is None or copies is None:
         raise CheckError(f"no annotation count in {shown(log_path)}")
     standard = groups["Total"] - groups["Macro"] - groups["Pad"]
-    return standard, groups["Clock"], annotated
+    return standard, groups["Clock"], annotated, copies
 
 
 def main():
@@ -328,7 +331,8 @@ def main():
         total = counts[1] + counts[3] + counts[5]
         share = 100.0 * annotated / total if total else 0.0
         print(f"  {name}: {power[name][0]:.3f} mW of standard cells, {power[name][1]:.3f} mW of it in the clock "
-              f"tree; {counts[0]} of {counts[1]} registers, {counts[2]} of {counts[3]} clock gates, "
+              f"tree; {counts[0]} of {counts[1]} registers, {counts[2]} of {counts[3]} clock gates "
+              f"({power[name][3]} leaf copies by their enable's register), "
               f"{counts[4]} of {counts[5]} memory outputs and {counts[6]} of {counts[7]} inputs annotated "
               f"({share:.1f}%); {windows[name][0]:.1f} to {windows[name][1]:.1f} ns, "
               f"{traffic[name]['lane_beats']} lane beats and {traffic[name]['responses']} responses")

@@ -124,6 +124,59 @@ if { [catch {
     }
   }
 
+  # Clock gate copies at the tree's leaves
+  # The tree's leaf copies of a gate have no RTL name, and the gate itself
+  # is gone. Each copy takes its enable's duty from the register that drives
+  # the enable through buffers and inverters, and its output then toggles
+  # twice in every enabled cycle.
+  set copies_annotated 0
+  set still_missing {}
+  foreach pin $missing {
+    if { ![regexp {^(.*)/GCLK$} $pin -> gate] } {
+      lappend still_missing $pin
+      continue
+    }
+    set source [get_pins $gate/ENA]
+    set inverted 0
+    set duty ""
+    for { set step 0 } { $step < 64 } { incr step } {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction==output"]
+      if { [llength $driver] != 1 } {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set reference [get_property $cell ref_name]
+      if { [regexp {^(BUF|HB)} $reference] } {
+        set source [get_pins -of_objects $cell -filter "direction==input"]
+        continue
+      }
+      if { [regexp {^INV} $reference] } {
+        set inverted [expr { !$inverted }]
+        set source [get_pins -of_objects $cell -filter "direction==input"]
+        continue
+      }
+      if { [regexp {^(.*)\$_[A-Z0-9_]+$} [rtl_name $cell] -> register] && [dict exists $activity $register] } {
+        set duty [lindex [dict get $activity $register] 1]
+        if { [get_property $driver lib_pin_name] eq "QN" } {
+          set inverted [expr { !$inverted }]
+        }
+      }
+      break
+    }
+    if { $duty eq "" } {
+      lappend still_missing $pin
+      continue
+    }
+    if { $inverted } {
+      set duty [expr { 1.0 - $duty }]
+    }
+    set_power_activity -pins [get_pins $pin] -activity [expr { 2.0 * $duty }] -duty [expr { 0.5 * $duty }] -clock $clock
+    dict incr counts gates_annotated
+    incr copies_annotated
+  }
+  set missing $still_missing
+  puts "POWER copies $copies_annotated"
+
   # Inputs from the bench
   foreach port [all_inputs] {
     if { [get_full_name $port] in { clk reg_clk } } {
