@@ -74,7 +74,7 @@ control was the best so far, so none was routed.
 | hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -20.5 ps SS, -27.0 ps FF at sign-off (T26), after the top's ECO -6.5 ps SS and -26.5 ps FF on one scan path (6 endpoints) | bank run S12, top runs T21, T26 and T26 ECO (sign-off) |
 | port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within; after the top's ECO all 2,954 within -35.8 to +36.0 ps at SS and -33.3 to +32.5 ps at FF (flow's report) | bank run S2, top runs T21, T26 (sign-off) and T26 ECO (flow) |
 | SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% (T21), 4.4% (T26, 4,945 of 112,762 standard cells) | `scripts/slvt_share.tcl` on runs S11, T21 and T26 |
-| idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); not measured on Revision 1 | `scripts/idle_power.py` on run T21 |
+| idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); Revision 1 after the top's ECO: 13.9% (35.48 of 255.82 mW) | `scripts/idle_power.py` on runs T21 and T26 ECO |
 | static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
 | IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass; slack, clocks and electrical open | top run T21 |
@@ -190,9 +190,12 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
 - electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps), 188 after the ECO
   (worst 629.9 ps, on the ECO's own slew buffers' inputs); T26's fifteen top scan outputs have no
   port buffer (fixed in the placement script, which the release run uses);
-- flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps);
-- the idle power ratio (14.6% in T21) is not measured on Revision 1 (the SLVT share of routed T26 is
-  4.4%, and the ECO's edits take it to 5.0%);
+- flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps; T26
+  after the ECO: setup -162.8 ps, hold -26.5 ps at SS and FF on bank 6's return into its read relay,
+  port skew 75.6 ps at SS on the write relays), which the bank's views hide from sign-off;
+- the idle power ratio passes on Revision 1 (13.9% on T26 after the ECO, with the leaf copies of the
+  clock gates given their enable register's duty; the SLVT share of routed T26 is 4.4%, and the ECO's
+  edits take it to 5.0%);
 - release 1.0: its `make signoff` from a clean checkout (commit 3c6f9f6) is under way (above); the
   hand-off views, pin order, integration notes and floorplan record still give runs S11 and T21
   until it ends;
