@@ -894,13 +894,19 @@ port registers from the mean            75.6 ps, 827 of 16,324 over     64.2 ps,
 ======================================  ==============================  ==============================
 
 Flat setup leads on the same path as sign-off (``u_bank0/inject_index0[7]``, -162.8 ps against
--134.3 ps through the bank's view). The hold misses and the skew are what the bank's views hide:
-bank 6's output registers are clocked at 741 ps at SS and its read relay's registers at 912 ps,
-so a two-cell return path misses hold by 26.5 ps, and the latest port registers are write relay
-registers (``u_write_relay_west.g_bus[1].payload[220]``, 75.6 ps after the mean). Sign-off reads
-the bank through its Liberty view and passes those paths. 433 top and 1,288 bank drivers had no
-parasitics annotated in each session (their nets are left at wire-load zero), so the flat figures
-are a little optimistic on those nets.
+-134.3 ps through the bank's view). Flat hold misses where sign-off passes, on returns into the read
+relays: in the flat session bank 6's output registers are clocked at 741 ps at SS on the early
+(hold) side and its read relay's registers at 912 ps on the late side, so a two-cell return path
+misses by 26.5 ps. The latest port registers are write relay registers
+(``u_write_relay_west.g_bus[1].payload[220]``, 75.6 ps after the mean). We have not settled which
+view is right. The flat session leaves 1,721 drivers without parasitics (the tree's dummy loads and
+the banks' own port nets) and 11,849 partly annotated: every net that crosses a bank's edge has the
+top's wire to the pin but not the bank's wire behind it, because the two SPEF files name the two
+halves differently. Bank 6's clock net loses its 3.6 fF of wire inside the bank that way, while its
+view gives the clock pin 8.1 fF. The flow's view-based report puts bank 6's clock pin at 591.0 ps
+(late, SS), where the flat hold path reaches the pin at about 540 ps on its early side. Until the
+boundary nets are stitched, the flat figures on bank ports are not a measurement we rely on, and
+this weakness of the flat check is listed in ``signoff/pending``.
 
 The idle power check first failed on this database: the tree's 4,083 leaf copies of the clock gates
 have no RTL name, so only 93.3% of registers, gates and memory outputs took the bench's activity
