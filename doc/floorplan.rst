@@ -4,15 +4,12 @@ Floorplan record
 bandoneon-disp is built as eight hardened copies of the bank partition ``disp_bank`` in two rows of
 four, facing a horizontal spine that holds the top's own logic (``disp_top``). The lanes and the
 register port enter at the spine's west end, and the read port leaves at its east end. This record
-gives the floorplan as it was built and measured in the clean rebuild of commit 2e1f086: run S11 for
-the bank, on its ECO database, and run T21 for the top. Each figure names its run. The specification
-derives the planned sizes in its Floorplan and Budgets sections, and the run records give the tool's
-own lines.
-
-Revision 1 changed the spine: relay stages, a 214 um spine, a read latency of 7 cycles, stage
-registers in regions and a new clock tree. None of that is in S11 or T21. Every figure in the
-sections below was measured in those two runs. The last section gives what was measured on
-Revision 1's first routed layout, trial T26, which has had no sign-off run of its own yet.
+gives the Revision 1 floorplan as it was built and measured: the bank in run S12 (its ECO database,
+signed off), the top in trial T26 after its timing ECO (commit 70fd1e0 for the layout, the ECO
+scripts of commit 3c6f9f6), which is the last routed top and is not signed off. Each figure names its
+run. The outline, pin, bus and clock-tree figures of the top are printed by
+``scripts/floorplan_figures.tcl`` from the routed database. The specification derives the planned
+sizes in its Floorplan and Budgets sections.
 
 Outlines
 --------
@@ -30,34 +27,37 @@ channel limit and the spine height (``flow/disp_top/geometry.tcl``).
      - run
    * - bank die
      - 132.829 x 88.957 um (11,816.1 um\ :sup:`2`)
-     - S11
+     - S12
    * - bank core
      - 131.706 x 87.750 um
-     - S11
-   * - bank utilization at start, placed and at sign-off
-     - 53.1% / 56.5% / 59.8%
-     - S11
+     - S12
+   * - bank utilization at sign-off
+     - 59.8% (3,457.9 um\ :sup:`2` of cells, 3,393.1 um\ :sup:`2` of memories)
+     - S12
    * - top die
-     - 601.128 x 328.050 um (197,200 um\ :sup:`2`)
-     - T21
-   * - top utilization at sign-off
-     - 55.4%
-     - T21
+     - 601.128 x 392.040 um (235,666 um\ :sup:`2`)
+     - T26 ECO
+   * - top utilization, cells and banks over the core
+     - 48.3% (19,377.9 um\ :sup:`2` of standard cells, 94,528.6 um\ :sup:`2` of banks)
+     - T26 ECO
+   * - top standard cells over the core less the banks
+     - 13.7%
+     - T26 ECO
    * - bank columns, x of the west edges
      - 20.304, 162.864, 305.424 and 447.984 um
-     - T21
+     - T26 ECO
    * - rows
-     - south at y = 0 (R0), north at y = 239.093 um (MX)
-     - T21
+     - south at y = 0 (R0), north at y = 303.083 um (MX)
+     - T26 ECO
    * - channels between columns
      - 9.731 um (limit 10 um)
-     - T21
+     - T26 ECO
    * - spine, between the rows
-     - y = 88.957 to 239.093 um, 150.136 um high
-     - T21
+     - y = 88.957 to 303.083 um, 214.126 um high
+     - T26 ECO
    * - spine ends, beyond the outer columns
      - 20.304 um west, 20.315 um east
-     - T21
+     - T26 ECO
 
 Bank b stands in column b/2 (0 at the west end) and row b mod 2 (0 south). The column step is the
 bank's width plus the 10 um channel limit, rounded down to a multiple of 0.432 um so that the banks'
@@ -68,108 +68,169 @@ Inside the bank, the two 64x256 halves (33.25 x 46.8 um each) stand against the 
 128x64 map (8.36 x 33.6 um) stands on half B at y = 49.392 um. Every signal pin is on the north edge,
 which faces the spine (see the integration notes, Pin order).
 
+Stage regions and segments
+--------------------------
+
+Each register stage of the spine stands in a region found by query from the placed banks and ports
+(``flow/disp_top/stage_regions.tcl``), as the specification's Floorplan section lists them. The
+boxes below are those of T26, from its placement log. A segment is the distance between the centres
+of two regions along x and y, the length a bit's wire must cover in one cycle at the least.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 36 28
+
+   * - stage
+     - flops
+     - region (x, y in um)
+     - segment to the next stage
+   * - lane port registers, lanes 0 and 1
+     - 310, 311
+     - 80.0 to 84.4, 90.0 to 176.0 and 215.7 to 301.7
+     - 215 um to the lane buffers
+   * - lane input registers
+     - 133
+     - 86.4 to 90.4, 90.0 to 301.7
+     -
+   * - lane buffers, lanes 0 and 1
+     - 1,445, 1,449
+     - 233.5 to 276.9, 154.5 to 195.0 and 197.0 to 237.5
+     - 67 um to the crossbar
+   * - crossbar register
+     - 1,157
+     - 278.9 to 322.3, 179.8 to 212.2
+     - 165 um west and 120 um east to the write relays
+   * - write relays, west and east
+     - 1,156, 1,160
+     - 70.7 to 200.8 and 355.6 to 486.1, 190.6 to 201.4
+     - about 107 um across the spine to the bank pins
+   * - west request register
+     - 12
+     - 298.6 to 302.6, 214.2 to 219.6
+     -
+   * - read relays, banks 0 to 7
+     - 287 each
+     - columns at x = 355.1 to 367.4, 426.4 to 438.7, 497.6 to 510.0 and 565.8 to 578.1, each 28 um
+       high in the rows of its bank's east-edge ports
+     - 244, 199, 154 and 106 um from the banks of columns 0 to 3, then 228, 157, 85 and 17 um to
+       the collection register
+   * - collection register
+     - 2,253
+     - 579.1 to 599.1, 90.0 to 302.1
+     - beside the ``rd_*`` pins
+
+The longest segments are the lane ports' run to the lane buffers (215 um) and the return of column 0
+to its relay (244 um). The crossbar to the west relay (165 um) and the relay on to the banks (107
+um) carry the 290-bit buses, whose timing leads at sign-off.
+
 Spine height
 ------------
 
 The spine must carry every bus along its length and take the read port's pins on the east edge.
-The specification sets two floors for its height:
+The specification's Floorplan section counts the wires of the busiest section with the stages placed
+as above: about 3,900 near x = 350 um, just east of the crossbar, which at half of the M4 and M6
+tracks (18.2 wires a micron) needs 214 um. The spine is 214.126 um, the two bank heights and the
+spine rounded up to whole 0.27 um rows. The read port's 2,263 pins need 124 um of the east edge at
+the same 18.2 a micron.
 
-* wires. At the east column the spine carries 4 x 290 write wires and about 8 x 283 read wires, about
-  3,400 in all. At half of the M4 and M6 tracks and a third of M2 that needs about 125 um.
-* pins. The read port has 2,263 pins on the east edge. At one pin on every second track of M4 (48 nm
-  pitch) and M6 (64 nm), the edge takes 18.2 pins per um, so they need 124 um.
-
-The spine starts at 150 um and never goes below 125 um (design review, R8). A scratch global route
-of run T8 used 75 to 81% of the horizontal tracks where the rank and segment units sit under all four
-write buses, and a 125 um spine would have pushed that past 95%, so the height stayed at 150 um.
-The die's height is two bank heights and the spine, rounded up to whole 0.27 um rows: 2 x 88.957 +
-150 = 327.914 um becomes 328.050 um, and the spine 150.136 um.
-
-In T21 the pins take 2,263 of the 2,701 slots of the east edge (84%), and 747 on the west. The
-global route used 45% of M2, 42% of M3, 49% of M4, 25% of M5, 40% of M6 and 20% of M7, with 6 units
-of overflow. Horizontal use peaked at 78% in the row of cells along the south banks' pin edge (y =
-90 um) and at 72% inside the spine, at x = 300 to 325 um.
+The pin slots are every second M4 and M6 track from 1 um inside the bottom of the spine to 1 um
+inside its top, 3,867 an edge (2,210 on M4, 1,657 on M6) between y = 89.957 and 302.083 um. The read
+port takes 2,263 of the east edge's slots (58.5%), and the west edge's ports 757 (19.6%).
 
 Long buses
 ----------
 
-Four write buses of 290 bits run from the crossbar at the west end along the whole spine to all
-eight banks, and 2,248 read return bits converge from the banks on the collection register at the
-east end. The top's signal wire in T21 is on M2 to M7. Its global route keeps more of M2 and M3
-free for pin access than of the upper layers (adjustments M2 0.35, M3 0.25, M4 and M5 0.10, M6 and
-M7 0.05) and gives the worst tenth of the nets by slack priority and a resistance cost, so that they
-rise to the upper layers. The clock routes on M4 to M7. M2, M4 and M6 run along the spine, and M3,
-M5 and M7 across it.
+Four write buses of 290 bits run from the crossbar at the centre to the two write relays and on to
+the eight banks, and 2,264 read return bits run from the banks to their read relays and on to the
+collection register at the east edge. The top's signal wire is on M2 to M7. Its global route keeps
+more of M2 and M3 free for pin access than of the upper layers, and the clock routes on M4 to M7.
+M2, M4 and M6 run along the spine, and M3, M5 and M7 across it.
 
-For this record the routed wire of the two bus groups was summed layer by layer in T21's final DEF:
-every net from a crossbar bus register through its repeaters to a bank's ``wr_bus`` pin, and every
-net from a bank's ``rs_data`` and ``rs_map`` pins through repeaters to the collection register.
+The routed wire of each bus group was summed layer by layer on T26's ECO database: every net from a
+stage's register through buffers and inverters to the next stage's register or to a bank pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 10 18 18 18 18 18
 
    * - layer
-     - write buses (9,280 bank pins)
-     - read returns (2,248 bank pins)
-     - whole top (sign-off)
+     - crossbar to relays
+     - relays to banks (9,280 pins)
+     - banks to relays (2,264 pins)
+     - relays to collection
+     - whole top, signal
    * - M2
-     - 256.3 mm (15%)
-     - 45.1 mm (13%)
-     - 598.3 mm
+     - 41.9 mm (9%)
+     - 213.6 mm (14%)
+     - 70.5 mm (15%)
+     - 70.6 mm (20%)
+     - 687.4 mm (17%)
    * - M3
-     - 410.1 mm (23%)
-     - 70.3 mm (21%)
-     - 852.3 mm
+     - 50.9 mm (11%)
+     - 479.2 mm (31%)
+     - 106.7 mm (23%)
+     - 55.9 mm (16%)
+     - 1,083.6 mm (28%)
    * - M4
-     - 475.5 mm (27%)
-     - 98.9 mm (29%)
-     - 878.6 mm
+     - 155.9 mm (35%)
+     - 329.7 mm (22%)
+     - 125.0 mm (26%)
+     - 160.3 mm (46%)
+     - 1,015.4 mm (26%)
    * - M5
-     - 268.8 mm (15%)
-     - 78.0 mm (23%)
-     - 439.4 mm
+     - 54.6 mm (12%)
+     - 299.3 mm (20%)
+     - 77.6 mm (16%)
+     - 18.7 mm (5%)
+     - 557.8 mm (14%)
    * - M6
-     - 271.7 mm (15%)
-     - 39.3 mm (12%)
-     - 507.0 mm
+     - 132.9 mm (30%)
+     - 161.4 mm (11%)
+     - 82.1 mm (17%)
+     - 40.9 mm (12%)
+     - 487.2 mm (12%)
    * - M7
-     - 82.1 mm (5%)
-     - 7.7 mm (2%)
-     - 184.8 mm
+     - 10.0 mm (2%)
+     - 48.8 mm (3%)
+     - 12.2 mm (3%)
+     - 3.6 mm (1%)
+     - 102.2 mm (3%)
    * - all
-     - 1,764.6 mm on 15,229 nets
-     - 339.1 mm on 3,343 nets
-     - 3,460.5 mm
+     - 446.2 mm on 4,954 nets
+     - 1,532.0 mm on 20,258 nets
+     - 474.2 mm on 4,870 nets
+     - 350.0 mm on 7,071 nets
+     - 3,933.5 mm on 109,043 nets
 
-The write buses are half of the top's wire. 38% of their length is on M2 and M3, whose resistance
-(46 and 36 ohm/um) is two to four times that of M5 to M7. A write bus to the east column is the top's
-worst setup path at sign-off (-467.1 ps at SS, ``u_crossbar.g_bus[1].bus_data[142]`` to
-``u_bank7/wr_bus[466]``, T21).
+The clock adds 57.1 mm on 6,914 nets, and the top holds 3,990.6 mm of wire in all. The write buses
+from the relays to the banks are the largest group, and 45% of their length is on M2 and M3, whose
+resistance (46 and 36 ohm/um) is two to four times that of M5 to M7. The path from the relays to the
+collection register passes the collection register's select gates, which the placer put beside the
+relays. 32 bank ``wr_bus`` pins are tied off at the top and carry no bus wire.
 
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 161.7 um, next to the spine's centre line (164.0 um). The
-trunk is built by ``flow/disp_top/clock_trunk.tcl``, the tree below it by the flow's tree builder,
-and the balance and repair by ``clock_balance.tcl``, ``clock_rebalance.tcl`` and
-``clock_repair.tcl``:
+``clk`` enters on the west edge next to the spine's centre line. The trunk is built by
+``flow/disp_top/clock_trunk.tcl``, the tree below it by the flow's tree builder, and the balance and
+repair by ``clock_balance.tcl``, ``clock_rebalance.tcl`` and ``clock_repair.tcl``:
 
-* trunk. Three ``BUFx12f`` repeaters every 100 um along the centre line to a centre buffer, one
-  branch buffer for each half and one tap buffer at each column's centre.
-* taps. Each tap drives its column's two bank ``clk`` pins and two root buffers, one for the
-  column's clock gates and one for its ungated registers.
-* tree. ``BUFx12f`` below each root, with clusters of at most 16 sinks within 20 um. Each clock gate
-  is copied behind the leaf buffers of its tree as an ``ICGx5``, so that a copy is clocked only its own
-  delay ahead of its registers.
-* balance. ``BUFx2`` delay chains bring every register group to the latest group's mean arrival at
-  SS, and each bank ``clk`` pin to that time less the bank's own insertion delay, read from its slow
-  timing view. This is done after the tree and again on the global route's parasitics.
+* trunk. Three ``BUFx12f`` repeaters along the centre line to a centre buffer, one branch buffer for
+  each half and one tap buffer at each column's centre.
+* taps. Each tap drives its column's two bank ``clk`` pins and a register buffer for the column's
+  registers.
+* tree. ``BUFx12f`` below each register buffer. The 164 clock gates of the RTL are bypassed at the
+  trunk, and each is copied to every leaf that holds its registers as an ``ICGx5`` (4,083 copies in
+  T26), so that a copy is clocked only its own delay ahead of its registers. Ungated registers on a
+  leaf that also drives copies go behind a buffer of their own (215 leaves).
+* balance. ``BUFx2`` delay chains bring every leaf to the mean arrival at SS, and each bank ``clk``
+  pin to that time less the bank's own insertion delay, read from its slow timing view. This is done
+  after the tree and again on the global route's parasitics.
 
-T21's final database holds 1,669 tree buffers, 160 leaf buffers, 1,421 leaf gate copies and 1,713
-delay buffers on ``clk``. The arrivals below are from T21's final report (extracted parasitics) and
-its sign-off. The bank's own insertion delay, from its clock pin to the mean of its registers, is
-from S11's sign-off.
+T26's ECO database holds 2,060 buffers, 4,083 gate copies, 728 delay buffers and 427 dummy loads on
+``clk``, over 24,664 register clock pins and the eight bank pins. The arrivals below are from the
+flow's report on the ECO database (``clock_arrival.txt``, extracted parasitics) and from the
+clocks check of the sign-off run on it; the bank's own figures are from S12's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -179,44 +240,38 @@ from S11's sign-off.
      - SS
      - FF
      - run
-   * - mean arrival at the top's 16,094 ``clk`` registers
-     - 955.4 ps
-     - 552.3 ps
-     - T21
+   * - mean arrival at the top's 24,664 ``clk`` registers
+     - 863.8 ps
+     - 518.7 ps
+     - T26 ECO
    * - spread of those registers
-     - 901.0 to 1,083.1 ps
-     - 508.0 to 657.4 ps
-     - T21
-   * - 3,597 port registers, from the mean
-     - -51.7 to +127.7 ps
-     - -44.0 to +105.2 ps
-     - T21
-   * - port registers over the 44.4 ps limit
-     - 291
-     - 164
-     - T21
+     - 808.5 to 921.8 ps
+     - 474.7 to 578.4 ps
+     - T26 ECO
+   * - 2,954 port registers, from the mean (R6 allows 44.4 ps)
+     - -35.8 to +36.0 ps
+     - -33.3 to +32.5 ps
+     - T26 ECO
    * - bank ``clk`` pins
-     - 698.2 to 728.0 ps
-     - 394.1 to 421.2 ps
-     - T21
+     - 590.1 to 623.8 ps
+     - 358.7 to 393.3 ps
+     - T26 ECO
    * - bank insertion delay, pin to mean register
      - 251.3 ps
      - 146.4 ps
-     - S11
+     - S12
    * - bank port registers, from the mean
      - 17.5 ps
      - 14.8 ps
-     - S11
+     - S12
    * - ``reg_clk``, mean arrival and port skew
-     - 223.3 ps, 21.2 ps
-     - 120.2 ps, 12.4 ps
-     - T21
+     - 338.2 ps, 106.6 ps (limit 200)
+     - 211.1 ps, 78.1 ps
+     - T26 ECO
 
-A bank's registers therefore see the clock at about 950 to 979 ps at SS, around the top's mean of
-955.4 ps. The port registers' skew is the top's main clock miss. The latest are the read control's
-collection registers at the east end (``u_read_control.response_data[881]``, +127.7 ps at SS). At TT,
-376 of 16,171 clock pins are over 60 ps of slew (121.7 ps worst, T21). The tree takes 30.4 of the
-34.4 mW of idle power (T21).
+A bank's registers therefore see the clock at about 841 to 875 ps at SS, around the top's mean of
+863.8 ps. The worst clock-pin slew at TT is 43.9 ps (limit 60 ps), and no port register is outside
+R6's window in sign-off's clocks check. The tree takes 31.6 of the 35.5 mW of idle power.
 
 Power grid and IR drop
 ----------------------
@@ -247,32 +302,31 @@ first routed top read 3.51% (runs T12 and T17).
    :widths: 22 26 26 26
 
    * - rail
-     - bank (S11), of 1%
-     - top (T21), of 2%
+     - bank (S12), of 1%
+     - top (T26 ECO), of 2%
      - both, of 3%
    * - VDD
      - 0.395% (2.76 mV at the map)
-     - 1.289% (9.02 mV at ``u_bank6``)
-     - 1.683%
+     - 1.286% (9.00 mV at ``u_bank6``)
+     - 1.680%
    * - VSS
      - 0.427% (2.99 mV at the map)
-     - 1.287% (9.01 mV at ``u_bank4``)
-     - 1.714%
+     - 1.284% (8.99 mV at ``u_bank4``)
+     - 1.711%
 
-The drops are sign-off's static analysis with ideal supplies at the pins. The sums are
-``scripts/ir_split.py`` on both runs' reports.
+The drops are sign-off's static analysis (its ir check) with ideal supplies at the pins, on the
+bank's ECO database of S12 and the top's ECO database of T26. The sums are ``scripts/ir_split.py`` on
+both runs' reports. The taller Revision 1 die kept T21's grid and its drop (T21: 1.289% and 1.287%).
 
 Read latency and idle power
 ---------------------------
 
-In run T21 a read request was captured at the east end (E0), crossed the spine to the bank's input
-register (E1), read the memories and map (E2), checked the syndromes (E3), left the bank's output
-register (E4) and was caught by the collection register at the east end (E5), which drove the
-``rd_*`` ports, so the latency was 6 cycles. Revision 1 puts a read relay for each bank between E4 and
-the collection register, which becomes E6, and a copy of the request register near the spine's
-centre for columns 0 and 1, so the latency is 7 cycles on the bench (the limit); it has not been
-measured on a routed Revision 1 layout yet. The specification gives each stage's budget in its Read
-path and latency section.
+A read request is captured at the east end (E0), crosses the spine to the bank's input register
+(E1), reads the memories and map (E2), checks the syndromes (E3) and leaves the bank's output
+register (E4). The bank's read relay (E5) stands halfway to the collection register (E6), which
+drives the ``rd_*`` ports, so the latency is 7 cycles for every bank. Columns 0 and 1 take their
+request from a copy of the request register near the spine's centre. The specification gives each
+stage's budget in its Read path and latency section.
 
 .. list-table::
    :header-rows: 1
@@ -284,65 +338,39 @@ path and latency section.
      - run
    * - read latency, request to data at the top's ports
      - 7 cycles, equal for every bank
-     - 6 cycles for every bank (least 6, most 6)
-     - T21 sign-off bench
+     - 7 cycles for every bank (least 7, most 7)
+     - RTL bench; T26 ECO gate-level runs
    * - idle standard-cell power against the workload's
      - 15%
-     - 14.6% (34.41 of 236.29 mW)
-     - T21, ``scripts/idle_power.py``
+     - 13.9% (35.48 of 255.82 mW)
+     - T26 ECO, ``scripts/idle_power.py``
 
-The latency is the bench's figure on the RTL of commit 2e1f086, and the gate-level runs of T21's
-final netlist pass the same tests. The idle ratio is measured on T21's routed top with the bank's ECO
-netlist, each with its own SPEF, at TT, from the bench's idle and workload runs. It counts the clock
-tree (30.43 mW idle, 52.02 mW in the workload) and leaves the memories out.
+The latency is the bench's figure on the Revision 1 RTL, with its equal-latency check for every bank,
+and the sign-off gate-level runs of T26's ECO netlist (``signoff run ... --only gatesim``, 24 of 24
+items) print ``read latency 7`` for each bank in every run. The idle ratio is measured on T26's ECO
+database with the bank's ECO netlist of S12, each with its own SPEF, at TT, from the bench's idle and
+workload runs. It counts the clock tree (31.60 mW idle, 55.76 mW in the workload) and leaves the
+memories out. The tree's leaf copies of the clock gates have no RTL name, and take the duty of the
+register that drives their enable where one does (1,676 of 4,083); the timer propagates the rest.
 
 Routed layout
 -------------
 
-.. image:: images/disp_top_route_t21.png
-   :alt: routed top of run T21, cells coloured by unit
-
-The routed top of T21, 601.1 x 328.1 um, cells coloured by unit from its final database: the banks
-in grey-blue above and below the spine, the lanes and route stores at the west end, the rank unit,
-histograms, segment units and crossbar in the middle, and the read control's collection register in
-purple along the east half.
-
-Revision 1, trial T26
----------------------
-
 .. image:: images/disp_top_route_t26.png
    :alt: routed top of trial T26, cells coloured by unit
 
-T26 (commit 70fd1e0) is 601.1 x 392.0 um with a 214 um spine. Its stage registers stand in the
-regions of the specification's Floorplan section, found by query from the placed banks and ports,
-and the floorplan check held them (``PASS: floorplan targets held``). In the picture the lane
-buffers, crossbar and the rank unit sit at the centre, the lane ports and histograms at the west end
-and the collection register against the east edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - T26
-   * - clock arrival at the top's 24,664 registers after the tree, SS
-     - mean 765.3 ps, 677.7 to 803.8 ps
-   * - port registers from the mean after the tree
-     - -87.7 to +25.1 ps at SS, -46.8 to +23.9 ps at FF (R6 allows 44.4 ps)
-   * - banks' clock pins after the tree, SS
-     - 500.6 to 509.8 ps
-   * - detailed route
-     - no violation, 3,988 mm of wire, 1,757,714 vias
-   * - static IR drop, the flow's own analysis
-     - 1.52%
-   * - setup and hold, the flow's final report
-     - -116.6 ps setup at SS, -37.2 ps hold at SS, -27.0 ps hold at FF
-
-Read latency and idle power were not measured on T26.
+The routed top of T26 before its ECO, 601.1 x 392.0 um, cells coloured by unit from its final
+database. The lane buffers, crossbar and rank unit sit at the centre, the lane ports and histograms
+at the west end, the write relays on the centre line of each half, the read relays in a diagonal
+towards the east edge, and the collection register against it. The ECO added 446 slew buffers, 167 hold
+delay cells and 27 clock buffers, and sized 1,551 cells, which does not show at this scale.
 
 What was not checked
 --------------------
 
-T21 is not signed off. Its setup, hold, port-register skew, clock slew and electrical checks are open
-(listed in ``signoff/pending``), and its flat timing fails. Timing through the memories rests on their
+T26 is not signed off. Its setup, hold and electrical checks are open (listed in
+``signoff/pending``), and its flat timing fails. Timing through the memories rests on their
 typical-only views, so the bank's figures that involve them are estimates. The layer figures of the
-long buses were read from T21's DEF for this record and are not part of any sign-off check.
+long buses and the stage segments are read from the database for this record and are not part of any
+sign-off check. Release 1.0's run rebuilds both levels from a clean checkout, and its figures will
+replace these.

@@ -74,11 +74,11 @@ Assembled GDS
 The assembled layout is ``build/handoff/disp_top/disp_top.gds``. The top's GDS step merges the bank's
 final ECO GDS into the top (``BANK_GDS``, given to the flow as an additional GDS), so the top's
 ``6_final.gds`` already holds the eight banks and no merge of our own is needed. Both levels hand
-off their ECO databases (``results/.../eco``); the top's ECO stage was added after runs S11 and T21,
-whose figures below come from the top's final database before it. ``make handoff``
+off their ECO databases (``results/.../eco``). ``make handoff``
 checks the gathered file against the gathered bank GDS with ``flow/scripts/gds_banks.py`` (KLayout):
-eight placed copies, the same outline, the same shapes on every layer and the same child cells. In
-runs S11 and T21 each copy holds 291,372 shapes on 13 layers. The memories (``fakeram7_64x256``,
+eight placed copies, the same outline, the same shapes on every layer and the same child cells. On
+the ECO GDS of T26 with the bank of S12 each copy holds 291,372 shapes on 13 layers
+(``gds_banks: PASS``). The memories (``fakeram7_64x256``,
 ``fakeregfile_128x64``) are empty cells in both GDS files, because the kit has no layout for them.
 
 Partition budgets
@@ -254,8 +254,8 @@ Pin order
 The pin order of each level is generated from its final database by ``make bank-pin-order`` and
 ``make top-pin-order`` into ``doc/pins/disp_bank.txt`` and ``doc/pins/disp_top.txt``. Each file lists
 the pin groups along every edge in edge order, with their layers and first and last pin centres, and
-names the database it was read from. The committed files are from runs S11 and T21, and are written
-again from the final run. The bank's order is defined in ``flow/disp_bank/pin_order.tcl``, and
+names the database it was read from. The committed files are from the bank of run S12 and the top
+of T26 after its ECO, and are written again from the final run. The bank's order is defined in ``flow/disp_bank/pin_order.tcl``, and
 ``build/disp_bank/pin_order.txt`` records it pin by pin for each run.
 
 The bank (132.829 x 88.957 um) has all 1,485 signal pins on its north edge, alternating between M3
@@ -294,7 +294,7 @@ The north row of banks is mirrored (MX) at the top, so its pins face the spine f
 routes signals on M1 to M6 and has its VDD and VSS pins on M6 straps. The top joins them from M7
 through V6 with a cut pitch of 0.34 x 0.08 um.
 
-The top (601.128 x 328.050 um) has its pins on the west and east edges within the spine's band, 1 um
+The top (601.128 x 392.040 um) has its pins on the west and east edges within the spine's band, 1 um
 inside it, alternating between M4 and M6, south to north:
 
 .. list-table::
@@ -307,35 +307,35 @@ inside it, alternating between M4 and M6, south to north:
      - notes
    * - west
      - lane 0
-     - 90.0 to 150.8
+     - 90.0 to 176.0
      - ``lane0_data[0:255]`` first, ``lane0_ready`` last
    * - west
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 151.0 to 161.6
-     -
+     - 176.3 to 193.9
+     - 31 chains
    * - west
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
-     - 161.7 to 162.3
-     - ``clk`` on the spine's centre line
+     - 194.2 to 195.0
+     - ``clk`` next to the spine's centre line (196.0)
    * - west
      - register port
-     - 162.5 to 176.8
+     - 195.3 to 215.4
      - ``reg_req`` to ``reg_rdata``
    * - west
      - lane 1
-     - 177.0 to 237.9
+     - 215.7 to 301.7
      - lane 0's order mirrored, ``lane1_data[255:0]`` last
    * - east
      - read data and map of banks 0, 2, 4 and 6
-     - 90.0 to 163.5
+     - 90.0 to 195.2
      - ``rd_data[256b:256b+255]`` then ``rd_map[25b:25b+24]`` for bank b
    * - east
      - ``rd_req_*``, ``rd_req_ready``, ``rd_valid``, ``rd_op``, ``rd_first``, ``rd_error``
-     - 163.5 to 164.5
+     - 195.3 to 196.6
      -
    * - east
      - read map and data of banks 7, 5, 3 and 1
-     - 164.5 to 238.0
+     - 196.7 to 302.0
      - the south row's order mirrored, descending bits
 
 Clock, reset and scan

@@ -366,7 +366,7 @@ was in run T10), the rank loop (trial R1 above), the hold endpoints without setu
 their registers with the rank loop, and the half control's release path (R16).
 
 Trials T25 and T26: enables from flops, the lane inputs' region and a clock held in repair
------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------
 
 Both start from T24's global-route report. T25 is the RTL of commit 8e9d94a with the flow of commit
 70fd1e0, and T26 adds the RTL of commit b10f09d. Each change names its class in T24's report:
