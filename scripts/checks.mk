@@ -5,7 +5,7 @@ checks_bank_results := build/disp_bank/results/asap7/disp_bank/eco
 checks_bank_signoff := build/signoff/disp_bank
 checks_top_signoff := build/signoff/disp_top
 
-.PHONY: checks check-flat-timing check-idle-power check-ir-split
+.PHONY: checks check-flat-timing check-idle-power check-ir-split port-budgets
 
 checks: check-flat-timing check-idle-power check-ir-split
 
@@ -23,3 +23,17 @@ check-idle-power:
 # Both levels' static drops, read from their sign-off runs
 check-ir-split:
 	scripts/ir_split.py --bank $(checks_bank_signoff) --top $(checks_top_signoff)
+
+# Slack of each port group against its budget, at both levels. A top run
+# reads the bank views that it was built with.
+PORT_BUDGETS_BANK_WORK ?= build/disp_bank
+PORT_BUDGETS_TOP_WORK ?= build/disp_top
+PORT_BUDGETS_BANK_RUN ?= $(PORT_BUDGETS_BANK_WORK)
+PORT_BUDGETS_TOP_RUN ?= $(PORT_BUDGETS_TOP_WORK)
+PORT_BUDGETS_DIR ?= build/checks/port_budgets
+
+port-budgets:
+	scripts/port_budgets.sh bank $(PORT_BUDGETS_BANK_WORK)/results/asap7/disp_bank/eco \
+	  "$(PORT_BUDGETS_BANK_RUN)" $(PORT_BUDGETS_DIR)
+	scripts/port_budgets.sh top $(PORT_BUDGETS_TOP_WORK)/results/asap7/disp_top/eco \
+	  "$(PORT_BUDGETS_TOP_RUN)" $(PORT_BUDGETS_DIR) $(PORT_BUDGETS_TOP_WORK)/bank_views
