@@ -61,9 +61,11 @@ The committed constraints count every port budget from the register nearest the 
 which a helper of the sign-off installation finds on the built tree. The hand-off SDC is therefore
 written out for each mode (``flow/scripts/mode_sdc.tcl``) on the final database and its SPEF at the
 slow corner, with that register named as the reference pin of every port delay. The integrator needs
-no helper to read it. In func mode these are the registers that sign-off's own slow sessions chose
-in runs S11 and T21. In shift mode the session picked another register near the mean than sign-off
-did, for both levels.
+no helper to read it. The session reads the sequential cells' Liberty without the clock gates'
+open-gate condition (see Partition budgets), and in both modes it then names the register that
+sign-off's own slow session chooses (``g_bus[0].g_slice[2].slice_payload[2]`` in the bank of S12).
+Before that change the shift-mode session lost the gated registers' clock and picked another
+register.
 
 ``make bank-placed-views`` writes a placed abstract of the bank for the top's synthesis in CI. It is
 not a hand-off view.
@@ -90,9 +92,14 @@ from the mean clock arrival at the bank's registers, with a minimum delay of 0 o
 specification derives them in its Budgets section. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs carry 5 fF, as the top's spine presents them.
 
-The slack columns are from the bank's whole sign-off on its ECO database in run S11 (SIGNOFF PASS).
-Each is the worst of the timed endpoints whose worst path starts at a port of the group (for
-outputs, ends at one), in func mode at 888 ps, and in shift mode at 10 ns for the scan ports.
+The slack columns are measured on the bank's ECO database of run S12, whose whole sign-off passes,
+by ``make port-budgets`` (``scripts/port_budgets.tcl``, one OpenSTA session for each corner and mode,
+with the committed constraints and the extracted parasitics). Each is the worst path that starts at
+a port of the group (for outputs, ends at one), in func mode at 888 ps, and in shift mode at 10 ns
+for the scan ports, with the count of failing endpoints in brackets. They equal sign-off's own
+figures for the same endpoints. In shift mode the session reads the sequential cells' Liberty with
+one condition removed from the clock gates' output arcs: with ``scan_en`` held at 1 this OpenSTA build
+otherwise drops the gates' rising clock edge, and no scan path is timed.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +177,10 @@ them. They count from the mean clock arrival at the top's registers, with a mini
 Inputs are driven by ``BUFx4_ASAP7_75t_R``. The read port's outputs carry 10 fF, every other output
 5 fF.
 
-The slack columns are from the top's whole sign-off in run T21, which ended SIGNOFF FAIL with
-timing open, so the negative figures are open items (``signoff/pending``). They are taken as for the
-bank, with the count of missing endpoints in brackets.
+The slack columns are measured as for the bank on the top's ECO database of T26, the last routed
+top, which is not signed off, so the negative figures are open items (``signoff/pending``). The
+top's worst figures equal sign-off's on the same database (setup -134.3 ps at SS on 436 endpoints,
+hold -26.5 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -187,66 +195,66 @@ bank, with the count of missing endpoints in brackets.
    * - token lanes, inputs
      - 360 / 0 ps
      - specification, Budgets (gather DMA next to the lanes)
-     - -211.8 ps (30)
-     - -148.2 ps (1,122)
-     - -116.3 ps (1,116)
+     - -41.2 ps (13)
+     - -3.6 ps (1)
+     - -8.5 ps (1)
    * - token lanes, ``laneL_ready``
      - 360 / 0 ps
      - specification, Budgets
-     - +184.0 ps
-     - +250.9 ps
-     - +117.3 ps
+     - +207.5 ps
+     - +184.9 ps
+     - +86.4 ps
    * - read port, inputs
      - 400 / 0 ps
      - specification, Budgets (expert engines across the cluster)
-     - -50.6 ps (2)
-     - -67.6 ps (10)
-     - -30.9 ps (7)
-   * - read port, outputs
+     - -76.8 ps (8)
+     - +11.9 ps
+     - +23.0 ps
+   * - read port, outputs (with ``rd_req_ready``)
      - 400 / 0 ps
      - specification, Budgets
-     - -434.5 ps (723)
-     - +85.9 ps
-     - +44.6 ps
+     - +107.8 ps
+     - +98.1 ps
+     - +30.2 ps
    * - register port, inputs (``reg_clk``)
      - 2,000 / 0 ps
      - specification, Budgets
-     - +1,617.5 ps
-     - -6.8 ps (2)
-     - -1.7 ps (1)
+     - +1,334.0 ps
+     - +102.0 ps
+     - +76.6 ps
    * - register port, outputs (``reg_clk``)
      - 2,000 / 0 ps
      - specification, Budgets
-     - +1,662.9 ps
-     - +180.1 ps
-     - +93.1 ps
+     - +1,442.4 ps
+     - +258.9 ps
+     - +155.1 ps
    * - scan and test inputs (shift)
      - 30% of the port's clock period
      - specification, Budgets
-     - +5,946.3 ps
-     - -108.5 ps (3)
-     - -74.4 ps (4)
+     - +6,049.2 ps
+     - +38.2 ps
+     - +13.4 ps
    * - scan outputs (shift)
      - 30% of the port's clock period
      - specification, Budgets
-     - +6,098.9 ps
-     - +188.7 ps
-     - +94.0 ps
+     - +6,209.8 ps
+     - +173.5 ps
+     - +105.9 ps
    * - ``rst_n``, ``reg_rst_n``
-     - 30% of the period from the clock's edge at the pin, bounded by one period
+     - 30% of the period from the clock's edge at the pin (266.4 and 1,200 ps)
      - specification, Budgets
-     - +581.7 ps
+     - +577.1 ps
      - no hold check
      - no hold check
 
-The lanes' setup misses at SS are ten leaf clock-gate enables and twenty control flops of the lane
-phase, lane and route store. Their hold misses are the lane entries' data and token registers and the
-route store's fields. The read port's output misses are 650 ``rd_data`` and 73 ``rd_map`` bits, from
-the collection register, and its input misses are ``rd_req_valid`` into the half control. The
-register port's hold misses are two held-address bits of the bridge.
+The lanes' setup misses at SS are ``laneL_valid`` into the lane port's ready flop and twelve more
+control endpoints, and their one hold miss is ``lane1_expert1[1]`` into the route store's beat field.
+The read port's input misses are ``rd_req_op`` into the half control's state. The top's worst
+setup path is internal (the injection fields into ``u_bank0``), and its worst hold is the register
+bridge's scan path ``reg_rdata[15]`` to ``request_level`` (-26.5 ps at FF in both modes). The
+register port's ``reg_req`` reaches a leaf clock-gate enable with 1.3 ns to spare.
 
-In run T21 the top had 26 scan ports, with ``scan_in[24]`` on ``reg_clk``. The current constraints
-have 31, with ``scan_in[30]`` on ``reg_clk``, and the same budgets.
+The top has 31 scan ports, with ``scan_in[30]`` on ``reg_clk``, all at 3,000 ps in shift mode.
 
 Pin order
 ---------

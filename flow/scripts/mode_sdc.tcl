@@ -27,6 +27,10 @@ foreach file [concat $liberty $::env(SDC_ODB) $::env(SDC_SPEF) $::env(SDC_SOURCE
     error "mode_sdc: no file $file"
   }
 }
+# Without the clock gates' open-gate condition, which with scan_en held
+# would take the gated registers' clock away in shift mode
+source [file join [file dirname [file normalize [info script]]] .. .. scripts open_gate_liberty.tcl]
+set liberty [liberty_without_open_gate $liberty [file join [file dirname [file normalize $::env(SDC_OUT)]] liberty_SS]]
 foreach file $liberty {
   read_liberty $file
 }
