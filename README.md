@@ -108,6 +108,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `scripts/scan_shift.py ODB` | scan shift simulation through every chain of a placed database |
 | `scripts/slvt_share.tcl ODB` | SLVT share of a placed or routed database |
 | `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
+| `make port-budgets` | each port group's worst setup and hold slack on both levels' final databases, one OpenSTA session a corner and mode (the integration notes' budget tables) |
+| `scripts/floorplan_figures.tcl` | the floorplan record's outlines, pin slots, bus wire by layer and clock-tree make-up from a routed top (`FIG_ODB=... FIG_RUN=... openroad -no_init -exit scripts/floorplan_figures.tcl`) |
 | `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
 
 `make ci` passed from a clean clone with an empty HOME at commits dff6d9e, ac32737, c84b646 and
@@ -198,8 +200,8 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   clock gates given their enable register's duty; the SLVT share of routed T26 is 4.4%, and the ECO's
   edits take it to 5.0%);
 - release 1.0: its `make signoff` from a clean checkout (commit 3c6f9f6) is under way (above); the
-  hand-off views, pin order, integration notes and floorplan record still give runs S11 and T21
-  until it ends;
+  pin order, integration notes and floorplan record give the bank of S12 and the top of T26 after
+  its ECO until it ends, and the hand-off folder is built from its results;
 - the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
   have no region (design review R14).
 
