@@ -13,9 +13,13 @@ set corners { slow fast }
 set modes { func shift }
 set session_limit 1800
 
-# Share of each level's drivers that must carry extracted parasitics. What
-# is left is the bank's port nets and the tree's dummy loads.
-set annotated_share 95.0
+# Drivers without parasitics, and drivers with loads outside their parasitic
+# network, each allowed up to this share of all drivers (32 of 320,242 on
+# T26 after its ECO). Both counts are zero when the stitch is complete, so the
+# share leaves room for a few nets without wire only, while a single bank
+# whose 1,485 port nets miss their bank half fails. An output with no net,
+# such as the tree's dummy loads (clkload*), is not counted.
+set unannotated_share 0.01
 
 # Registers on both sides of a bank port, held to 5% of the period from the
 # mean as the specification's clocking section asks at SS and FF
@@ -50,8 +54,8 @@ proc in_ps { value } {
 # One session: a corner and a mode
 
 proc run_session { corner mode inputs work } {
-  global annotated_share banks repository skew_share
-  lassign $inputs top_netlist top_spef bank_netlist bank_spef
+  global banks repository skew_share unannotated_share
+  lassign $inputs top_netlist flat_spef bank_netlist bank_spef
 
   foreach file [liberty_files $corner] {
     if { ![file exists $file] } {
@@ -74,63 +78,76 @@ proc run_session { corner mode inputs work } {
     }
   }
 
-  # Each bank copy gets the bank's parasitics under its own instance
-  foreach bank $banks {
-    read_spef -path $bank $bank_spef
-  }
-  if { $top_spef ne "" } {
-    read_spef $top_spef
+  # Both levels from the stitched SPEF. Without top parasitics each bank
+  # copy gets the bank's own under its instance.
+  if { $flat_spef ne "" } {
+    read_spef $flat_spef
+  } else {
+    foreach bank $banks {
+      read_spef -path $bank $bank_spef
+    }
   }
 
-  # Share of drivers with parasitics, on each side. The bank's port nets
-  # stay partly unannotated in a flat run, because their drivers and loads
-  # lie on both levels.
+  # Drivers without parasitics and drivers with loads missing from theirs
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   set channel [open [file join $work ${corner}_${mode}_unannotated.txt] w]
   puts $channel $annotation
   close $channel
-  set unannotated [dict create top 0]
-  set drivers [dict create top 0]
-  foreach bank $banks {
-    dict set unannotated $bank 0
-    dict set drivers $bank [llength [get_pins -quiet -of_objects [get_cells $bank/*] -filter "direction==output"]]
-  }
-  foreach cell [get_cells *] {
-    if { [get_property $cell ref_name] ne "disp_bank" } {
-      dict incr drivers top [llength [get_pins -quiet -of_objects $cell -filter "direction==output"]]
-    }
-  }
+  set counts [dict create unannotated 0 partial 0]
+  set listed [dict create unannotated 0 partial 0]
+  set unannotated [dict create top 0 bank 0]
+  set section ""
+  set open_outputs 0
   foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if { [string match "Found * partially unannotated*" $name] } {
-      break
-    }
-    if { $name eq "" || [string match "Found *" $name] } {
+    if { [regexp {^Found ([0-9]+) (partially )?unannotated drivers} $line -> count partial] } {
+      set section [expr { $partial eq "" ? "unannotated" : "partial" }]
+      dict set counts $section $count
       continue
     }
-    if { [regexp {^(u_bank[0-7])/} $name -> bank] } {
-      dict incr unannotated $bank
-    } else {
-      dict incr unannotated top
+    if { $section eq "" || ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    dict incr listed $section
+    if { $section eq "unannotated" } {
+      # get_nets answers NULL for a pin with no net
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if { $net eq "" || $net eq "NULL" } {
+        incr open_outputs
+      } elseif { [regexp {^u_bank[0-7]/} $name] } {
+        dict incr unannotated bank
+      } else {
+        dict incr unannotated top
+      }
     }
   }
-  set sides $banks
-  if { $top_spef ne "" } {
-    lappend sides top
+  if { $section ne "partial" || [dict get $counts unannotated] != [dict get $listed unannotated]
+       || [dict get $counts partial] != [dict get $listed partial] } {
+    error "report_parasitic_annotation gave no complete listing"
   }
-  foreach side $sides {
-    set share [expr { 100.0 * (1.0 - double([dict get $unannotated $side]) / max(1, [dict get $drivers $side])) }]
-    if { $share < $annotated_share } {
-      error [format "%s: %.1f%% of its drivers carry parasitics, below %.0f%%" $side $share $annotated_share]
+  set drivers 0
+  foreach cell [get_cells -hierarchical *] {
+    if { [get_property $cell ref_name] eq "disp_bank" } {
+      continue
+    }
+    incr drivers [llength [get_pins -quiet -of_objects $cell -filter "direction==output"]]
+  }
+  set partial [dict get $counts partial]
+  puts "FLAT parasitics [dict get $unannotated top] [dict get $unannotated bank] $partial $open_outputs $drivers"
+  # A top without parasitics leaves its own drivers and every boundary net
+  # short, so only the banks' drivers are held then
+  set held [list "without parasitics" [dict get $unannotated bank]]
+  if { $flat_spef ne "" } {
+    set held [list "without parasitics" [expr { [dict get $unannotated top] + [dict get $unannotated bank] }] \
+      "partially annotated" $partial]
+  }
+  set limit [expr { $unannotated_share / 100.0 * $drivers }]
+  foreach { what count } $held {
+    if { $count > $limit } {
+      error [format "%d of %d drivers %s, over %.2f%%" $count $drivers $what $unannotated_share]
     }
   }
-  set bank_total 0
-  foreach bank $banks {
-    incr bank_total [dict get $unannotated $bank]
-  }
-  puts "FLAT parasitics [dict get $unannotated top] $bank_total"
 
   # The top's constraints in this mode, with the clocks propagated
   cd $repository
@@ -325,12 +342,27 @@ foreach file [list $top_netlist $top_spef $bank_netlist $bank_spef] {
 }
 file mkdir $work
 
+# One SPEF of both levels, the bank's port nets joined to the top's nets at
+# each bank pin, built once for every session
+set flat_spef ""
+if { $top_parasitics } {
+  set flat_spef [file join $work disp_top_flat.spef]
+  if { [catch {
+    exec timeout $session_limit python3 [file join $repository scripts spef_stitch.py] --top $top_spef \
+      --block $bank_spef --instances {*}$banks --output $flat_spef 2>@1
+  } stitched] } {
+    puts "flat_timing none FAIL ([lindex [split [string trim $stitched] "\n"] end])"
+    exit 2
+  }
+  puts "  [string trim $stitched]"
+}
+
 set cannot_run {}
 set misses 0
 foreach corner $corners {
   foreach mode $modes {
     set log [file join $work ${corner}_$mode.log]
-    set ::env(FLAT_TIMING_SESSION) [list $corner $mode [list $top_netlist $top_spef $bank_netlist $bank_spef] $work]
+    set ::env(FLAT_TIMING_SESSION) [list $corner $mode [list $top_netlist $flat_spef $bank_netlist $bank_spef] $work]
     set started [clock seconds]
     set status [catch {
       exec timeout $session_limit sta -no_splash -no_init -threads 3 -exit $script > $log 2>@1
@@ -364,7 +396,7 @@ foreach corner $corners {
           lappend cannot_run "$corner/$mode: [lrange $line 1 end], see $shown"
         }
         parasitics {
-          lassign $line - top_unannotated bank_unannotated
+          lassign $line - top_unannotated bank_unannotated partial open_outputs drivers
         }
         setup -
         hold {
@@ -394,7 +426,8 @@ foreach corner $corners {
       lappend cannot_run "$corner/$mode: the session stopped (status $status) after $seconds s, see $shown"
     }
     if { [info exists top_unannotated] } {
-      puts "  $corner/$mode parasitics: $top_unannotated top and $bank_unannotated bank drivers unannotated"
+      puts "  $corner/$mode parasitics: $top_unannotated top and $bank_unannotated bank drivers unannotated,\
+        $partial partially, of $drivers; $open_outputs outputs without a net not counted"
       unset top_unannotated
     }
     if { [llength $cannot_run] > 0 } {
