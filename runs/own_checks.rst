@@ -10,10 +10,23 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` links the top's netlist with the bank's routed netlist in all eight
-``u_bank*`` instances, reads the bank's SPEF once per instance with ``-path``, sources
-``constraints/disp_top.sdc`` in each mode and runs one OpenSTA session per corner and mode. It needs 95%
-of each level's drivers annotated. On the bank alone the same method gives -15.06 ps of setup at SS in
-func, which is the bank's sign-off figure (run S1).
+``u_bank*`` instances, sources ``constraints/disp_top.sdc`` in each mode and runs one OpenSTA session
+per corner and mode. The parasitics come from one flat SPEF that ``scripts/spef_stitch.py`` writes
+from the two levels' files: every bank net under each instance's path, and each of the 11,849 nets
+that cross a bank's edge joined at the bank pin, so that the top's wire to the pin and the bank's
+wire behind it form one network. The check fails when more than 0.01% of the drivers have no
+parasitics or only part of their net annotated; the tree's dummy loads, whose outputs have no net,
+are not counted. The sessions read the sequential cells' Liberty without the clock gates' open-gate
+condition (``scripts/open_gate_liberty.tcl``), because with ``scan_en`` held this OpenSTA build drops
+the gates' rising clock edge and shift mode would time no gated register. On the bank alone the
+same method gives -15.06 ps of setup at SS in func, which is the bank's sign-off figure (run S1).
+
+Until the stitch, the check read the bank's SPEF once per instance with ``-path``. OpenSTA then left
+the bank's side of every boundary net unannotated (11,849 drivers partly annotated on T26 after its
+ECO): bank 6's clock pin saw 3.4 fF where the bank's view gives 8.1 fF, and a bank output driver
+0.4 fF and no wire where the stitched net has 21.7 fF and 48.6 ps of wire delay. That reading put
+a false -26.5 ps hold miss on bank 6's returns into its read relay (+76.2 ps stitched on the same
+endpoint). With stock Liberty, shift mode timed no path into a gated register.
 
 On the placed top of T8 (no top parasitics, no clock tree, so clock slews reach 16 ns) it exits 2 with
 the note ``no top parasitics: not a sign-off result``. Three bad inputs were tried:
@@ -31,9 +44,12 @@ the note ``no top parasitics: not a sign-off result``. Three bad inputs were tri
      - ``Error 276: path instance 'u_bank9' not found``, reported as cannot run
 
 The skew part holds every register on either side of a bank port to 5% of the period (44.4 ps) from the
-mean clock arrival of the flat design's ``clk`` registers, at SS and FF in func. OpenSTA does not apply
-the bank SPEF's port nets in the flat run, because their drivers and loads sit on both levels, so the
-short wire from each bank pin to its first cell is left out.
+mean clock arrival of the flat design's ``clk`` registers, at SS and FF in func.
+
+The stitched reading's own check was seen to fail on bad inputs: a bank SPEF cut at a net boundary
+(``85464 of 320242 drivers without parasitics, over 0.01%``), a bank SPEF without its 1,485 port nets
+(``11849 of 320242 drivers partially annotated, over 0.01%``), and a bank SPEF cut inside a net
+(``spef_stitch: ... last D_NET has no *END``). Each stopped the check with exit status 2.
 
 Idle power
 ----------

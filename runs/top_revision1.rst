@@ -881,32 +881,33 @@ Own checks on T26 after the ECO
 
 The project's flat timing and idle power checks ran on the routed ECO database of T26 with the
 bank's ECO netlist and SPEF of run S12 (``make check-flat-timing check-idle-power
-checks_top_results=...``, run T26 ECO).
+checks_top_results=...``, run T26 ECO). Flat timing ran twice. The first reading left the bank's
+side of every boundary net without parasitics and timed no gated register in shift mode; the second
+reads one stitched SPEF and the Liberty copies without the open-gate condition (runs/own_checks.rst,
+Flat timing).
 
 ======================================  ==============================  ==============================
-figure                                  SS                              FF
+figure                                  first reading                   stitched (the check now)
 ======================================  ==============================  ==============================
-setup, func                             -162.8 ps, 424 endpoints        +148.3 ps
-                                        (TNS -6.14 ns)
-hold, func                              -26.5 ps, 286 endpoints         -26.5 ps, 189 endpoints
-setup and hold, shift                   pass (hold +0.3 ps)             pass (hold +7.7 ps)
-port registers from the mean            75.6 ps, 827 of 16,324 over     64.2 ps, 118 over
+setup, func, SS                         -162.8 ps, 424 endpoints        -146.1 ps, 466 endpoints
+                                                                        (TNS -7.53 ns)
+hold, func, SS                          -26.5 ps, 286 endpoints         -12.3 ps, 3 endpoints
+hold, func, FF                          -26.5 ps, 189 endpoints         -26.5 ps, 6 endpoints
+setup, func, FF                         +148.3 ps                       +143.0 ps
+hold, shift, SS and FF                  +0.3 and +7.7 ps                -12.3 and -26.5 ps
+port registers from the mean, SS        75.6 ps, 827 of 16,324 over     65.0 ps, 112 over
+port registers from the mean, FF        64.2 ps, 118 over               59.2 ps, 85 over
+drivers unannotated, partly annotated   1,721 and 11,849                0 and 0
 ======================================  ==============================  ==============================
 
-Flat setup leads on the same path as sign-off (``u_bank0/inject_index0[7]``, -162.8 ps against
--134.3 ps through the bank's view). Flat hold misses where sign-off passes, on returns into the read
-relays: in the flat session bank 6's output registers are clocked at 741 ps at SS on the early
-(hold) side and its read relay's registers at 912 ps on the late side, so a two-cell return path
-misses by 26.5 ps. The latest port registers are write relay registers
-(``u_write_relay_west.g_bus[1].payload[220]``, 75.6 ps after the mean). We have not settled which
-view is right. The flat session leaves 1,721 drivers without parasitics (the tree's dummy loads and
-the banks' own port nets) and 11,849 partly annotated: every net that crosses a bank's edge has the
-top's wire to the pin but not the bank's wire behind it, because the two SPEF files name the two
-halves differently. Bank 6's clock net loses its 3.6 fF of wire inside the bank that way, while its
-view gives the clock pin 8.1 fF. The flow's view-based report puts bank 6's clock pin at 591.0 ps
-(late, SS), where the flat hold path reaches the pin at about 540 ps on its early side. Until the
-boundary nets are stitched, the flat figures on bank ports are not a measurement we rely on, and
-this weakness of the flat check is listed in ``signoff/pending``.
+Flat setup leads on the same path as sign-off (``u_bank0/inject_index0[7]``, -146.1 ps against
+-134.3 ps through the bank's view). The hold misses are the ones sign-off finds on the top: the lane
+input ``lane1_expert1[1]`` into ``g_lane[1].u_route_store.beat_fields[6]`` (-12.3 ps at SS flat, -3.6
+ps at sign-off) and the register bridge's scan path into ``request_level`` (-26.5 ps at FF). The
+port-register skew misses are the write relays' payload registers, clocked late against the flat
+mean (``u_write_relay_west.g_bus[1].payload[220]`` at 921.8 ps against 856.8 ps at SS); sign-off's
+clocks check holds only the top's own port registers and passes. The first reading's hold misses on
+bank 6's returns into its read relay came from the missing bank-side wire, not from the layout.
 
 The idle power check first failed on this database: the tree's 4,083 leaf copies of the clock gates
 have no RTL name, so only 93.3% of registers, gates and memory outputs took the bench's activity

@@ -57,10 +57,17 @@ proc run_session { corner mode inputs work } {
   global banks repository skew_share unannotated_share
   lassign $inputs top_netlist flat_spef bank_netlist bank_spef
 
-  foreach file [liberty_files $corner] {
+  set liberty [liberty_files $corner]
+  foreach file $liberty {
     if { ![file exists $file] } {
       error "missing $file"
     }
+  }
+
+  # Without the clock gates' open-gate condition, which with scan_en held
+  # would take the gated registers' clock away in shift mode
+  source [file join $repository scripts open_gate_liberty.tcl]
+  foreach file [liberty_without_open_gate $liberty [file join $work liberty_$corner]] {
     read_liberty $file
   }
 

@@ -193,9 +193,10 @@ Open, each with its figure in `signoff/pending` (the top's rows give run T21, th
   (worst 629.9 ps, on the ECO's own slew buffers' inputs); T26's fifteen top scan outputs have no
   port buffer (fixed in the placement script, which the release run uses);
 - flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps; T26
-  after the ECO: setup -162.8 ps, hold -26.5 ps at SS and FF on bank 6's return into its read relay,
-  port skew 75.6 ps at SS on the write relays); the flat check annotates only the top's side of the
-  11,849 nets that cross a bank's edge, so its figures on bank ports are not relied on;
+  after the ECO, both levels' parasitics stitched into one SPEF: setup -146.1 ps, hold -12.3 ps at SS
+  and -26.5 ps at FF on the top's own paths, port-register skew 65.0 ps at SS on the write relays'
+  payload registers); an earlier reading that left the bank side of the boundary nets without
+  parasitics had shown false hold misses into the read relays;
 - the idle power ratio passes on Revision 1 (13.9% on T26 after the ECO, with the leaf copies of the
   clock gates given their enable register's duty; the SLVT share of routed T26 is 4.4%, and the ECO's
   edits take it to 5.0%);
