@@ -156,11 +156,13 @@ Closed in this state:
 - the bank partition from RTL to GDS and its ECO, with every sign-off check passing (run S12),
 - `make -j3 -k signoff` from a clean checkout, end to end, on the design before Revision 1 (runs S11
   and T21, 5 h 1 min): both levels to GDS and views, both whole sign-off runs and every own check,
-- the hand-off targets (`make handoff`, `make pin-order`), the integration notes and the floorplan
-  record, all built and written from runs S11 and T21; their figures move to the next routed run,
+- the hand-off targets (`make handoff`, `make pin-order`, `make port-budgets`), the integration notes
+  and the floorplan record, written from the bank of S12 and the top of T26 after its ECO; release
+  1.0's run replaces their figures,
 - stage stamps by content, so that another checkout path reuses the stages.
 
-Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last top sign-off):
+Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last whole top
+sign-off, and T26 after its ECO, the last measured layout):
 
 - the top's timing. T21 (before Revision 1): setup -467.1 ps at SS, rd_data outputs -434.5 ps, hold
   -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T26): setup -191.2 ps
