@@ -19,7 +19,43 @@ Bank (``disp_bank``): the whole ``signoff run`` inside ``make signoff`` ended at
 with the same figures as run S12 (setup +3.3 ps and hold +7.8 ps at sign-off, die 11,816 um2, cell
 area 3,457.9 um2, strip 75.22 cycles, read latency 7).
 
-Top (``disp_top``): in its global placement at 21:40 (started at about 20:35, after its floorplan), when this session's record was written. The run goes on from its finished stages in the next session.
+Top (``disp_top``): in its global placement at 21:40 (started at about 20:35, after its floorplan),
+when the working session ended and stopped the run. The same command was started again in the same
+clone at 21:59 UTC on 2026-12-26. Make found the bank's stages and the top's synthesis and floorplan
+done by their inputs' digests and went on from the top's placement. It also ran the bank's whole
+sign-off again (``SIGNOFF PASS disp_bank: 29 passed``, the same figures), because the sign-off target
+has no stamp of its own.
+
+The top's stages in this run, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - figures
+   * - global placement
+     - 23:13
+     - timing-driven, about 70 minutes on 12 threads
+   * - placement repair
+     - 23:28
+     - setup -25.7 ps (TNS -1.39 ns) in the placer's estimate
+   * - clock tree and balance
+     - 23:40
+     - 4,274 leaves from 743.2 to 803.7 ps at SS (mean 766.5 ps), 428.1 to 472.7 ps at FF
+   * - global route and its repair
+     - 00:26
+     - 3 units of overflow (M4), 31.9% of the tracks; setup -225.4 ps before repair and -117.6 ps
+       after three rounds (TNS -62.3 ns, the rank unit, lane heads and segment scan lead), hold
+       -44.0 ps
+   * - detailed route
+     - started 00:26
+     -
+
+The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The release
+places with 12 threads where T26's placement ran on 5, and the global placer's result depends on
+the thread count, so the two layouts differ although their inputs agree except for the scan-out
+port buffers that the release's placement script adds.
 
 ``signoff run signoff/disp_bank.toml --release`` in the release clone, after the bank's run above:
 ``SIGNOFF PASS disp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
