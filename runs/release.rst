@@ -52,10 +52,12 @@ The top's stages in this run, at the slow corner:
      - started 00:26
      -
 
-The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The release
-places with 12 threads where T26's placement ran on 5, and the global placer's result depends on
-the thread count, so the two layouts differ although their inputs agree except for the scan-out
-port buffers that the release's placement script adds.
+The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The two layouts
+differ in three ways: the release's RTL flags the segment table buffers' writes a cycle ahead (from
+trial T27, commit be554f8), its placement script adds the scan-out port buffers, and it places with
+12 threads where T26's placement ran on 5, which changes the global placer's result. The rank unit
+leads here (441 failing endpoints, -89.0 ps), as the rank loop's placement moved by up to 90 ps
+between trials T29 to T31.
 
 ``signoff run signoff/disp_bank.toml --release`` in the release clone, after the bank's run above:
 ``SIGNOFF PASS disp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
