@@ -49,7 +49,14 @@ The top's stages in this run, at the slow corner:
        after three rounds (TNS -62.3 ns, the rank unit, lane heads and segment scan lead), hold
        -44.0 ps
    * - detailed route
-     - started 00:26
+     - 02:11
+     - no violation after 14 iterations, 1 h 51 min on 12 threads, 39.5 GB peak, 1,778,022 vias
+   * - final report (extracted parasitics, each corner)
+     - 02:31
+     - setup -168.4 ps at SS (TNS -71.2 ns, ``u_registers.drop_group_read[6]``), hold -40.7 ps at SS
+       (lane 1's route store) and -34.7 ps at FF (the segment scan's rows)
+   * - timing ECO (edits, then a whole detailed route)
+     - started 02:31
      -
 
 The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The two layouts
