@@ -50,7 +50,8 @@ The top's stages in this run, at the slow corner:
        -44.0 ps
    * - detailed route
      - 02:11
-     - no violation after 14 iterations, 1 h 51 min on 12 threads, 39.5 GB peak, 1,778,022 vias
+     - no violation (54,104 after the first iteration), 1 h 51 min on 12 threads, 39.5 GB peak,
+       4,016.6 mm of wire, 1,778,022 vias
    * - final report (extracted parasitics, each corner)
      - 02:31
      - setup -168.4 ps at SS (TNS -71.2 ns, ``u_registers.drop_group_read[6]``), hold -40.7 ps at SS
