@@ -56,8 +56,13 @@ The top's stages in this run, at the slow corner:
      - 02:31
      - setup -168.4 ps at SS (TNS -71.2 ns, ``u_registers.drop_group_read[6]``), hold -40.7 ps at SS
        (lane 1's route store) and -34.7 ps at FF (the segment scan's rows)
-   * - timing ECO (edits, then a whole detailed route)
-     - started 02:31
+   * - timing ECO, edit session
+     - 02:40
+     - 522 slew buffers, 801 faster cells (SLVT 6,287 of 115,216), 118 clock buffers on 122 early
+       port registers, 237 hold delay cells; setup -168.4 to -131.4 ps at SS and hold to +2.8 ps (SS)
+       and +1.0 ps (FF) before the new nets' parasitics
+   * - timing ECO, whole detailed route from the edit session's guides
+     - started 02:40
      -
 
 The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The two layouts
