@@ -62,8 +62,11 @@ The top's stages in this run, at the slow corner:
        port registers, 237 hold delay cells; setup -168.4 to -131.4 ps at SS and hold to +2.8 ps (SS)
        and +1.0 ps (FF) before the new nets' parasitics
    * - timing ECO, whole detailed route from the edit session's guides
-     - started 02:40
-     -
+     - 04:27
+     - no violation, 1 h 44 min on 12 threads, 37.6 GB peak, 4,016.7 mm of wire, 1,793,403 vias
+   * - ECO database's final report, GDS, views and the top's sign-off
+     - started 04:27
+     - not finished when this record was written; the run goes on from its finished stages
 
 The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The two layouts
 differ in three ways: the release's RTL flags the segment table buffers' writes a cycle ahead (from
