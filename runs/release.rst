@@ -64,8 +64,13 @@ The top's stages in this run, at the slow corner:
    * - timing ECO, whole detailed route from the edit session's guides
      - 04:27
      - no violation, 1 h 44 min on 12 threads, 37.6 GB peak, 4,016.7 mm of wire, 1,793,403 vias
-   * - ECO database's final report, GDS, views and the top's sign-off
-     - started 04:27
+   * - ECO database's final report
+     - 04:48
+     - setup -192.7 ps at SS (TNS -62.2 ns, ``u_bank0/inject_bit1[7]``, the injection fields through a
+       slew buffer beside the bank pin, as in T26 after its ECO), hold -4.8 ps at SS and -19.2 ps at
+       FF; clock mean 844.0 ps at SS, port registers -45.2 to +50.9 ps from it (R6 allows 44.4)
+   * - GDS, views and the top's sign-off
+     - started 04:49
      - not finished when this record was written; the run goes on from its finished stages
 
 The global route after repair is 32.9 ps worse than T26's (-84.7 ps, TNS -16 ns). The two layouts
@@ -77,3 +82,8 @@ between trials T29 to T31.
 
 ``signoff run signoff/disp_bank.toml --release`` in the release clone, after the bank's run above:
 ``SIGNOFF PASS disp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+The ECO improved the total (-71.2 to -62.2 ns) and hold, and made the worst path worse (-168.4 to
+-192.7 ps), the same way as on T26: its slew buffers stand beside their slow loads at the far end
+of long nets, and the whole route lays those nets anew. The ECO script after the release commit
+puts them halfway between driver and loads (commit d552a9b); that change is not in release 1.0.
