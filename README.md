@@ -36,8 +36,9 @@ Release 1.0 is not declared. Its `make -j3 -k signoff` from a clean checkout of 
 an empty build folder started on 2026-12-26 at 18:21 UTC; the bank's whole sign-off in it ended
 SIGNOFF PASS (29 checks, setup +3.3 ps and hold +7.8 ps, as in S12). The run was resumed from its
 finished stages at 21:59; its top routed with no violation at -168.4 ps setup at SS (hold -40.7 ps)
-in the flow's final report, its timing ECO routed again with no violation at 04:27, and its final
-report, views and sign-off were still to come when this state was written (runs/release.rst). A Revision 1 top with its ECO takes longer than one working session
+in the flow's final report; after its timing ECO (routed again with no violation) the flow's report
+gives setup -192.7 ps at SS (TNS -62.2 ns) and hold -4.8 / -19.2 ps at SS / FF, and its views and
+sign-off were still to come when this state was written (runs/release.rst). A Revision 1 top with its ECO takes longer than one working session
 (placement about 70 minutes, detailed route about 2.4 hours, the ECO's route about 1.6 hours, the
 top's sign-off about 70 minutes), so the run continues from its finished stages.
 
