@@ -1,5 +1,5 @@
-Bank closure to sign-off (runs C5 to S4)
-========================================
+Bank closure to sign-off (runs C5 to S10)
+=========================================
 
 Run S1 left five failing items: setup, slew, clock-pin slew with port skew, IR drop and the record.
 The causes were in the tree, the grid and the repair, and each fix went into the next run.

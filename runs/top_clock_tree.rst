@@ -1,5 +1,5 @@
-Top clock tree (run T10, stopped)
-=================================
+Top clock tree (runs T10 to T16)
+================================
 
 The trunk runs from the west clock pin to one tap per bank column. Each tap drives its two bank clock
 pins directly, since the tree builder matched the view's insertion with about 100 delay buffers. The

@@ -1,5 +1,5 @@
-Top global routes T17 and T18, and the top grid
-================================================
+Top global routes of T17, T18 and T20, and the top grid
+=======================================================
 
 The fifth session started on a new machine with an empty build folder, so the bank was rebuilt
 (run S8, ``bank_closure.rst``) and the top was taken from synthesis to global route again with

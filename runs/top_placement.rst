@@ -1,4 +1,4 @@
-Top level through placement (runs T1 to T7)
+Top level through placement (runs T1 to T9)
 ===========================================
 
 The top places the eight bank abstracts in two rows of four (north row MX) around a 150 um spine,

@@ -1,5 +1,5 @@
-Top, Revision 1 (trials T21-ck, T21-ck2, T22 and T23)
-======================================================
+Top, Revision 1 (trials T21-ck to T31, T26 routed and its ECO)
+==============================================================
 
 Run T21's sign-off pointed at four causes in the design (the write buses, the read return, the
 clock depth and the placement-to-route correlation), and Revision 1 changed the design for each:

@@ -1,5 +1,5 @@
-Top routed (runs T12 and T19) and global routes of T15 and T16
-==============================================================
+Top routed (runs T12, T19 and T21)
+==================================
 
 First full pass of the top: run T12's global route (tree of T12, no timing repair after the
 tree, see ``top_clock_tree.rst``) taken through detailed route, fill, the final report and the GDS
