@@ -2,7 +2,7 @@ Top global routes of T17, T18 and T20, and the top grid
 =======================================================
 
 The fifth session started on a new machine with an empty build folder, so the bank was rebuilt
-(run S8, ``bank_closure.rst``) and the top was taken from synthesis to global route again with
+(run S8, in *Bank closure to sign-off*) and the top was taken from synthesis to global route again with
 ``make top-grt``, on the RTL with the two-stage register read (commit cc27660) and three flow
 changes: buffer trees to the leaf gate copies' SE pins, a resistance-aware global route for the
 worst tenth of the nets, and a report of the failing endpoints by unit at global route
@@ -213,7 +213,7 @@ the worst routed slew is the next thing to try at this stage.
 .. image:: ../doc/images/disp_top_grt_t18.png
 
 Cells by unit on T18's ``5_1_grt.odb`` (``flow/disp_top/layout_image.tcl`` and ``.py``, the same
-colours as T12's picture in ``top_route.rst``): lanes and route stores west, rank, histograms,
+colours as T12's picture in *Top routed*): lanes and route stores west, rank, histograms,
 segment units and crossbar in the middle, the read control's collection register spread east.
 
 Scan shift on T18's tree database (``scripts/scan_shift.py`` with the bank's ECO database, Icarus,

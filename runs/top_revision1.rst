@@ -883,8 +883,8 @@ The project's flat timing and idle power checks ran on the routed ECO database o
 bank's ECO netlist and SPEF of run S12 (``make check-flat-timing check-idle-power
 checks_top_results=...``, run T26 ECO). Flat timing ran twice. The first reading left the bank's
 side of every boundary net without parasitics and timed no gated register in shift mode; the second
-reads one stitched SPEF and the Liberty copies without the open-gate condition (runs/own_checks.rst,
-Flat timing).
+reads one stitched SPEF and the Liberty copies without the open-gate condition (*Own checks before
+the top is routed*, Flat timing).
 
 ======================================  ==============================  ==============================
 figure                                  first reading                   stitched (the check now)

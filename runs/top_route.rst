@@ -2,7 +2,7 @@ Top routed (runs T12, T19 and T21)
 ==================================
 
 First full pass of the top: run T12's global route (tree of T12, no timing repair after the
-tree, see ``top_clock_tree.rst``) taken through detailed route, fill, the final report and the GDS
+tree, see *Top clock tree*) taken through detailed route, fill, the final report and the GDS
 merge with the eight banks, then ``signoff run`` without drc, and the project's own checks. It
 was routed with timing far off on purpose, as a first pass, so that every class of violation is
 known; it is not a candidate for sign-off.
@@ -86,7 +86,7 @@ pass), gatesim, rtl, frozen, drc, rebuilt, faults and record.
 * routing: PASS (6 of 6; the technology LEF's rules hold and every net is routed; 3,986 s).
 * levels: failed, since the bank's whole run (S6) predates the RTL changes of this session in files
   that the bank's bench also reads (reset pipeline, lanes, crossbar, read control, top); the bank's
-  own RTL did not change. The bank's whole run was repeated (S7, SIGNOFF PASS, runs/bank_closure.rst).
+  own RTL did not change. The bank's whole run was repeated (S7, SIGNOFF PASS, in *Bank closure to sign-off*).
 * goals: not judged in this partial run (the bench figures come from the bench, which was left out).
 
 The run ended SIGNOFF FAIL: 16 passed; failed crossings (configuration, since mended), ir, slack,
@@ -99,7 +99,7 @@ Run T19: the top on the frozen RTL, routed and signed off whole
 
 T19 takes the frozen RTL (commit bc5ee80) and the flow of commit 5f1aa9a through detailed route,
 fill, the final report, the GDS merge and the hand-off views. Its synthesis, floorplan, placement
-and tree are run T18's; its global route is trial T18-vs's (``runs/top_global_route.rst``): the
+and tree are run T18's; its global route is trial T18-vs's (*Top global routes of T17, T18 and T20*, Trial T18-vs): the
 stage's committed scripts at that commit, whose upsizing default equals the trial's setting, on
 the same tree database. Like T12 it is routed with timing far off, as a full pass on the frozen RTL
 that shows every class of violation, not as a candidate for sign-off.
