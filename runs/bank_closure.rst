@@ -70,8 +70,8 @@ faults, record`` (setup +1.9 ps, hold +6.7 ps).
 Run S7: the bank again after the top's RTL changes
 --------------------------------------------------
 
-The bank's bench reads the whole design, and this session changed the reset pipeline, the read
-control and the top, so the top's ``levels`` check found S6 older than those files. S7 is
+The bank's bench reads the whole design, and the reset pipeline, the read control and the top had
+changed since S6, so the top's ``levels`` check found S6 older than those files. S7 is
 ``signoff run signoff/disp_bank.toml`` at commit 185b0d5 on the same ECO database (the bank's own
 RTL is unchanged): ``SIGNOFF PASS disp_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, goals, faults``, with drc, bench (15 of 15), coverage, mutants, gatesim and rtl among the
@@ -80,7 +80,7 @@ passes and ``record`` within 2% of S6's row.
 Run S8: the bank rebuilt on a new machine
 -----------------------------------------
 
-The build folder did not survive into the fifth session, so ``make bank-views FLOW_CORES=8`` rebuilt
+The new machine started with an empty build folder, so ``make bank-views FLOW_CORES=8`` rebuilt
 the bank from the committed files (synthesis to the ECO database and the views, about 70 minutes).
 Its ECO round made 24 hold cells faster and added none. ``signoff run signoff/disp_bank.toml`` at
 commit cc27660, whose register read path change the bank's bench also reads, then ended
@@ -88,6 +88,6 @@ commit cc27660, whose register read path change the bank's bench also reads, the
 faults``, with setup +3.3 ps, hold +7.8 ps, 37.75 mW (25.58 mW of it in the memories), static drop
 0.427%, and ``record`` within 2% of S6's row. The run took about ten minutes.
 
-The read control and then the top's scan ports changed again in the same session (commits 343f7fd
+The read control and then the top's scan ports changed again after S8 (commits 343f7fd
 and bc5ee80), so the whole run was repeated on the same database after each (runs S9 and S10):
 ``SIGNOFF PASS disp_bank: 28 passed`` both times, with the same figures.

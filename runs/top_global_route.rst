@@ -1,7 +1,7 @@
 Top global routes of T17, T18 and T20, and the top grid
 =======================================================
 
-The fifth session started on a new machine with an empty build folder, so the bank was rebuilt
+The work moved to a new machine with an empty build folder, so the bank was rebuilt
 (run S8, in *Bank closure to sign-off*) and the top was taken from synthesis to global route again with
 ``make top-grt``, on the RTL with the two-stage register read (commit cc27660) and three flow
 changes: buffer trees to the leaf gate copies' SE pins, a resistance-aware global route for the
@@ -108,7 +108,7 @@ The banks draw 37.7 mW each (25.6 mW of it in the memories, bank run S8) through
 estimate on the placed T17 (``make top-ir-probe``: sign-off's sheet and cut resistances, each bank at
 its 37.7 mW as one instance, 120 mW spread over the spine's cells by area, fed from the M9 pins)
 gave 3.49% and 3.77%, close to sign-off. The worst nodes were at the banks. The grid was then
-rebuilt in the same session with other pitches:
+rebuilt with other pitches:
 
 .. list-table::
    :header-rows: 1

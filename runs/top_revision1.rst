@@ -874,7 +874,7 @@ ECO_EDIT_ONLY=1``, with slew buffers halfway between driver and loads), on the r
 and its own parasitics: setup at SS from -134.3 to -64.7 ps and hold from -20.5 (SS) and -26.5 ps
 (FF) to +2.3 and +1.0 ps, before the new nets' parasitics, with 166 slew buffers, 17 delay cells and
 317 faster cells (312 of another threshold voltage, SLVT 5,815 of 113,569); no port register stood
-outside the window. Its route (a whole route, about 1.6 hours) was not run in this session.
+outside the window. Its route (a whole route, about 1.6 hours) has not been run.
 
 Own checks on T26 after the ECO
 -------------------------------

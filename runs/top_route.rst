@@ -84,7 +84,7 @@ pass), gatesim, rtl, frozen, drc, rebuilt, faults and record.
   75 capacitance pins over (107.1 fF against 92.16 fF).
 * ir: 3.51% on VDD and 3.79% on VSS against 2%, static, over the 24 pin shapes of each rail on M9.
 * routing: PASS (6 of 6; the technology LEF's rules hold and every net is routed; 3,986 s).
-* levels: failed, since the bank's whole run (S6) predates the RTL changes of this session in files
+* levels: failed, since the bank's whole run (S6) predates later RTL changes in files
   that the bank's bench also reads (reset pipeline, lanes, crossbar, read control, top); the bank's
   own RTL did not change. The bank's whole run was repeated (S7, SIGNOFF PASS, in *Bank closure to sign-off*).
 * goals: not judged in this partial run (the bench figures come from the bench, which was left out).
@@ -248,7 +248,7 @@ VSS), drc, constrained, exceptions, sdc, routing (3,491 s, the long pole), level
 record, on the setup figure alone (-0.46707 ns against T19's recorded -0.49164 ns, outside 2% of the
 period); the figures were renewed afterwards on the same layout with ``--only slack --record``.
 N/A: lock
-(the clone lies outside the project's workspace, so the command found no lock to compare), frozen,
+(a clone holds no locked limits, so the command found no lock to compare), frozen,
 antenna, rebuilt. Open:
 
 * slack: setup -467.1 ps at SS func (7,819 of 43,277 endpoints, TNS -967.4 ns;
