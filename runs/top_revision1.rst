@@ -506,8 +506,8 @@ drop counters a reset register of their own (trial T27). Some port registers of 
 before the mean after the tree, against R6's 44.4 ps, and the lane phases' paths from ``lane0_valid``
 are the class that shows it.
 
-T26 is the first Revision 1 layout to be detail-routed, at -84.7 ps rather than the -30 ps that the
-closure plan asks for at the global route, to measure the routed correlation and to have a routed
+T26 is the first Revision 1 layout to be detail-routed. It was sent at -84.7 ps, short of the -30 ps
+that a route should start from (see T22), to measure the routed correlation and to have a routed
 database for the ECO stage and the hand-off scripts.
 
 T26 routed
