@@ -107,7 +107,9 @@ unmatched constraint and a clean ``check_setup``.
 .. image:: ../doc/images/disp_top_place.png
    :alt: placed top level, run T8
 
-The picture shows the lanes and crossbar at the west end, the rank unit, histograms, segment units and
+The picture is drawn by ``flow/disp_top/layout_image.tcl`` and ``.py`` from T8's
+``3_6_place_repair_timing.odb`` (then ``make top-image``, now ``make top-placed-image``). It shows
+the lanes and crossbar at the west end, the rank unit, histograms, segment units and
 registers in the middle of the spine, and the read control along the banks' edges in the east half.
 The channels are 9.73 um and 2,418 cells (3.4%) are SLVT.
 

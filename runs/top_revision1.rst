@@ -564,7 +564,8 @@ edits were tried on T21's routed database (setup -467.1 to -339.1 ps and hold -1
 SS in the edit session, 1,569 slew buffers, 5,454 delay cells, 2,348 faster cells), but its
 incremental route was not run to its end, so it stays unproven.
 
-The layout picture of T26 is ``doc/images/disp_top_route_t26.png``.
+The layout picture of T26 is ``doc/images/disp_top_route_t26.png``, drawn from its final database
+before the ECO by ``make top-image`` (``flow/disp_top/layout_image.tcl`` and ``.py``).
 
 A sign-off run on T26's final database, drc and the function checks left out (``signoff run
 signoff/disp_top.toml --only ...`` with ``-D top_results`` naming T26's folder), agrees with the flow's
