@@ -12,7 +12,7 @@ import tomllib
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULT = "ir_drop_sum_pct"
 
-# The drops of the bank and the top add, so the requirements' 3% per rail is
+# The drops of the bank and the top add, so the specification's 3% per rail is
 # shared out between the levels
 TOTAL_LIMIT_PCT = 3.0
 
