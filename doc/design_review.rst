@@ -303,7 +303,7 @@ without a part in the design (R13 to R21).
      - low
      - One figure for the reset (5.3 ns), N1 pointing to the row that replaced it, column 3's relay
        described as within its pin span, and a record of trial T21-ck in the run records.
-     - document review
+     - none (the documents alone changed)
 
 The rows were answered as follows. R13 is fixed in the RTL (the read control holds a table buffer
 busy until the collection register has taken it) and its bench case fails on the RTL before the fix.
