@@ -1,5 +1,5 @@
-Bank closure to sign-off (runs C5 to S10)
-=========================================
+Bank closure to sign-off (runs C5 to S10 and S12)
+=================================================
 
 Run S1 left five failing items: setup, slew, clock-pin slew with port skew, IR drop and the record.
 The causes were in the tree, the grid and the repair, and each fix went into the next run.
@@ -91,3 +91,38 @@ faults``, with setup +3.3 ps, hold +7.8 ps, 37.75 mW (25.58 mW of it in the memo
 The read control and then the top's scan ports changed again after S8 (commits 343f7fd
 and bc5ee80), so the whole run was repeated on the same database after each (runs S9 and S10):
 ``SIGNOFF PASS disp_bank: 28 passed`` both times, with the same figures.
+
+Run S12: the bank on the Revision 1 RTL
+---------------------------------------
+
+The bank's views were written again with a slew limit on their input pins, and the bank's bench
+compiles the whole top, so the bank's whole run was repeated on its ECO database with the Revision 1
+RTL. The first attempt failed the record check alone, because the bench's read latency moved from
+6 to 7 cycles as Revision 1 intends (one read relay a bank). The run was repeated with ``--record``
+and ended ``SIGNOFF PASS`` with 28 checks. The figures that it wrote to ``runs/signoff.csv``, against
+the row of S6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S6
+     - S12
+   * - setup slack
+     - +1.9 ps
+     - +3.3 ps
+   * - hold slack
+     - +6.7 ps
+     - +7.8 ps
+   * - cell area
+     - 3,471.5 um\ :sup:`2`
+     - 3,457.9 um\ :sup:`2`
+   * - power
+     - 37.79 mW
+     - 37.67 mW
+   * - read latency (bench)
+     - 6 cycles
+     - 7 cycles
+   * - strip (bench)
+     - 74.97 cycles
+     - 75.22 cycles
