@@ -598,7 +598,7 @@ T27 is ``make top-grt`` of commit be554f8 (buffer write flags a cycle ahead, a r
 their own for the drop counters) in the checkout's own build folder. It was stopped during global
 placement to free the cores for CI and the route of T26, and its partial build was not read.
 
-T28 is ``make top-grt`` of branch rev1-t28 (commit d8c3971: T27's RTL, a relay copy of the
+T28 is ``make top-grt`` of a trial branch (T27's RTL, a relay copy of the
 injection fields for each spine half, each column's reset register fixed between its banks' rst_n
 pins) in a folder of its own, on 4 threads beside T26's route. Repair after placement left -86.7 ps
 (the half control's ``read_ready``), the tree stage -180.4 ps, and the global route -466.9 ps before
@@ -680,18 +680,19 @@ Trials T29 to T31
 -----------------
 
 The three trials were run side by side with the second ECO round, each ``make top-grt`` in a build
-folder of its own on a branch of main:
+folder of its own on a trial branch of main. The trial branches are not part of main, so
+what each changed is given here:
 
-- T29 (branch rev1-t29): main, that is T26 with T27's buffer write flags and the scan outputs'
+- T29: main, that is T26 with T27's buffer write flags and the scan outputs'
   port buffers, plus T28's inject relay for each spine half and the column reset registers fixed
   between their banks.
-- T30 (branch rev1-t30): T29 plus five copies of each lane's read pointer for the payload selects
+- T30: T29 plus five copies of each lane's read pointer for the payload selects
   (token and gates, and each quarter of the data), and the lane buffers' and crossbar's flops placed
   bit by bit in the same west-to-east order, so that a bit's four entries and four buses stand
   together. In routed T26 the crossbar data bits led at -116.6 ps: one read pointer drove all 290
   selects through a tree of three buffers (about 300 ps), and the name order put the four buses of
   a bit a quarter of the crossbar apart.
-- T31 (branch rev1-t31): T30 with the pointer copies left free and the column reset regions taken
+- T31: T30 with the pointer copies left free and the column reset regions taken
   out again.
 
 The ECO route's memory stopped the placements twice (a guard ended the youngest trial process while
