@@ -25,7 +25,7 @@ rank, histograms, segment units and crossbar in the middle, the read control's c
 register (purple) spread along the east half.
 
 Final report (flow's extraction, each corner's parasitics read)
---------------------------------------------------------------
+---------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
