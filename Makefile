@@ -308,6 +308,7 @@ pin_report = mkdir -p $(HANDOFF_DIR)/logs; \
 # results folder, committed SDC, extra Liberty
 mode_sdc = SDC_MODE=$(2) SDC_ODB=$(3)/6_final.odb SDC_SPEF=$(3)/6_final.spef SDC_SOURCE=$(4) \
   SDC_EXTRA_LIBERTY="$(5)" SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+  SDC_SCRATCH=$(HANDOFF_DIR)/logs/liberty_SS \
   openroad -no_init -exit flow/scripts/mode_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2)_sdc.log 2>&1 \
   || { tail -5 $(HANDOFF_DIR)/logs/$(1)_$(2)_sdc.log; exit 1; }
 
@@ -324,7 +325,7 @@ top-pin-order: $(handoff_top_stage)
 # Bank: the ECO database's GDS, netlist and SPEF, the views target's LEF and
 # Liberty. The kit has one set of extraction rules, so each corner's SPEF is
 # the same extraction, as in the top's views. The committed SDC needs the
-# sign-off installation's helper to find its budgets' reference register, so
+# sign-off installation's sdc.tcl to find its budgets' reference register, so
 # each mode is written out here with that register named.
 handoff-bank: $(handoff_bank_stage)
 	rm -rf $(HANDOFF_DIR)/disp_bank

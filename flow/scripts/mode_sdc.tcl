@@ -30,7 +30,13 @@ foreach file [concat $liberty $::env(SDC_ODB) $::env(SDC_SPEF) $::env(SDC_SOURCE
 # Without the clock gates' open-gate condition, which with scan_en held
 # would take the gated registers' clock away in shift mode
 source [file join [file dirname [file normalize [info script]]] .. .. scripts open_gate_liberty.tcl]
-set liberty [liberty_without_open_gate $liberty [file join [file dirname [file normalize $::env(SDC_OUT)]] liberty_SS]]
+# The patched copies go to SDC_SCRATCH, and beside the SDC without it
+if { [info exists ::env(SDC_SCRATCH)] } {
+  set scratch $::env(SDC_SCRATCH)
+} else {
+  set scratch [file join [file dirname [file normalize $::env(SDC_OUT)]] liberty_SS]
+}
+set liberty [liberty_without_open_gate $liberty $scratch]
 foreach file $liberty {
   read_liberty $file
 }
