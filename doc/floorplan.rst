@@ -4,10 +4,10 @@ Floorplan record
 bandoneon-disp is built as eight hardened copies of the bank partition ``disp_bank`` in two rows of
 four, facing a horizontal spine that holds the top's own logic (``disp_top``). The lanes and the
 register port enter at the spine's west end, and the read port leaves at its east end. This record
-gives the Revision 1 floorplan as it was built and measured: the bank in run S12 (its ECO database,
-signed off), the top in trial T26 after its timing ECO (commit 70fd1e0 for the layout, the ECO
-scripts of commit 3c6f9f6), which is the last routed top and is not signed off. Each figure names its
-run. The outline, pin, bus and clock-tree figures of the top are printed by
+gives the Revision 1 floorplan as release 1.0 built and measured it (``make signoff`` from a clean
+checkout of commit 3c6f9f6, both levels after their timing ECO): the bank is signed off, the top is
+not. Figures of trial T26 after its ECO, the best routed top so far, are given beside them where
+they differ. Each figure names its run. The outline, pin, bus and clock-tree figures of the top are printed by
 ``scripts/floorplan_figures.tcl`` from the routed database. The specification derives the planned
 sizes in its Floorplan and Budgets sections.
 
@@ -36,28 +36,28 @@ channel limit and the spine height (``flow/disp_top/geometry.tcl``).
      - S12
    * - top die
      - 601.128 x 392.040 um (235,666 um\ :sup:`2`)
-     - T26 ECO
+     - release
    * - top utilization, cells and banks over the core
-     - 48.3% (19,377.9 um\ :sup:`2` of standard cells, 94,528.6 um\ :sup:`2` of banks)
-     - T26 ECO
+     - 48.4% (19,608.8 um\ :sup:`2` of standard cells, 94,528.6 um\ :sup:`2` of banks)
+     - release
    * - top standard cells over the core less the banks
-     - 13.7%
-     - T26 ECO
+     - 13.9%
+     - release
    * - bank columns, x of the west edges
      - 20.304, 162.864, 305.424 and 447.984 um
-     - T26 ECO
+     - release
    * - rows
      - south at y = 0 (R0), north at y = 303.083 um (MX)
-     - T26 ECO
+     - release
    * - channels between columns
      - 9.731 um (limit 10 um)
-     - T26 ECO
+     - release
    * - spine, between the rows
      - y = 88.957 to 303.083 um, 214.126 um high
-     - T26 ECO
+     - release
    * - spine ends, beyond the outer columns
      - 20.304 um west, 20.315 um east
-     - T26 ECO
+     - release
 
 Bank b stands in column b/2 (0 at the west end) and row b mod 2 (0 south). The column step is the
 bank's width plus the 10 um channel limit, rounded down to a multiple of 0.432 um so that the banks'
@@ -73,8 +73,9 @@ Stage regions and segments
 
 Each register stage of the spine stands in a region found by query from the placed banks and ports
 (``flow/disp_top/stage_regions.tcl``), as the specification's Floorplan section lists them. The
-boxes below are those of T26, from its placement log. A segment is the distance between the centres
-of two regions along x and y, the length a bit's wire must cover in one cycle at the least.
+boxes below are those of release 1.0, from its placement log, and equal T26's to 0.1 um. A segment
+is the distance between the centres of two regions along x and y, the length a bit's wire must cover
+in one cycle at the least.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +147,9 @@ collection register at the east edge. The top's signal wire is on M2 to M7. Its 
 more of M2 and M3 free for pin access than of the upper layers, and the clock routes on M4 to M7.
 M2, M4 and M6 run along the spine, and M3, M5 and M7 across it.
 
-The routed wire of each bus group was summed layer by layer on T26's ECO database: every net from a
-stage's register through buffers and inverters to the next stage's register or to a bank pin.
+The routed wire of each bus group was summed layer by layer on release 1.0's ECO database: every net
+from a stage's register through buffers and inverters to the next stage's register or to a bank
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -160,49 +162,50 @@ stage's register through buffers and inverters to the next stage's register or t
      - relays to collection
      - whole top, signal
    * - M2
-     - 41.9 mm (9%)
-     - 213.6 mm (14%)
-     - 70.5 mm (15%)
-     - 70.6 mm (20%)
-     - 687.4 mm (17%)
+     - 44.0 mm (10%)
+     - 212.1 mm (14%)
+     - 68.7 mm (14%)
+     - 69.1 mm (20%)
+     - 684.8 mm (17%)
    * - M3
-     - 50.9 mm (11%)
-     - 479.2 mm (31%)
-     - 106.7 mm (23%)
-     - 55.9 mm (16%)
-     - 1,083.6 mm (28%)
+     - 53.6 mm (12%)
+     - 479.4 mm (31%)
+     - 108.6 mm (23%)
+     - 54.6 mm (16%)
+     - 1,091.7 mm (28%)
    * - M4
-     - 155.9 mm (35%)
-     - 329.7 mm (22%)
-     - 125.0 mm (26%)
-     - 160.3 mm (46%)
-     - 1,015.4 mm (26%)
+     - 156.1 mm (35%)
+     - 328.7 mm (21%)
+     - 128.5 mm (27%)
+     - 162.1 mm (46%)
+     - 1,028.4 mm (26%)
    * - M5
-     - 54.6 mm (12%)
-     - 299.3 mm (20%)
-     - 77.6 mm (16%)
-     - 18.7 mm (5%)
-     - 557.8 mm (14%)
+     - 54.4 mm (12%)
+     - 301.2 mm (20%)
+     - 75.7 mm (16%)
+     - 19.6 mm (6%)
+     - 562.8 mm (14%)
    * - M6
-     - 132.9 mm (30%)
-     - 161.4 mm (11%)
-     - 82.1 mm (17%)
-     - 40.9 mm (12%)
-     - 487.2 mm (12%)
+     - 131.0 mm (29%)
+     - 164.5 mm (11%)
+     - 80.3 mm (17%)
+     - 40.7 mm (12%)
+     - 488.9 mm (12%)
    * - M7
-     - 10.0 mm (2%)
-     - 48.8 mm (3%)
-     - 12.2 mm (3%)
-     - 3.6 mm (1%)
-     - 102.2 mm (3%)
+     - 10.8 mm (2%)
+     - 45.8 mm (3%)
+     - 13.5 mm (3%)
+     - 4.0 mm (1%)
+     - 103.0 mm (3%)
    * - all
-     - 446.2 mm on 4,954 nets
-     - 1,532.0 mm on 20,258 nets
-     - 474.2 mm on 4,870 nets
-     - 350.0 mm on 7,071 nets
-     - 3,933.5 mm on 109,043 nets
+     - 449.9 mm on 4,960 nets
+     - 1,531.7 mm on 20,296 nets
+     - 475.3 mm on 4,881 nets
+     - 350.0 mm on 7,102 nets
+     - 3,959.6 mm on 111,086 nets
 
-The clock adds 57.1 mm on 6,914 nets, and the top holds 3,990.6 mm of wire in all. The write buses
+The clock adds 57.0 mm on 6,964 nets, and the top holds 4,016.7 mm of wire in all (T26 after its
+ECO 3,990.6 mm). The write buses
 from the relays to the banks are the largest group, and 45% of their length is on M2 and M3, whose
 resistance (46 and 36 ohm/um) is two to four times that of M5 to M7. The path from the relays to the
 collection register passes the collection register's select gates, which the placer put beside the
@@ -220,17 +223,18 @@ repair by ``clock_balance.tcl``, ``clock_rebalance.tcl`` and ``clock_repair.tcl`
 * taps. Each tap drives its column's two bank ``clk`` pins and a register buffer for the column's
   registers.
 * tree. ``BUFx12f`` below each register buffer. The 164 clock gates of the RTL are bypassed at the
-  trunk, and each is copied to every leaf that holds its registers as an ``ICGx5`` (4,083 copies in
-  T26), so that a copy is clocked only its own delay ahead of its registers. Ungated registers on a
-  leaf that also drives copies go behind a buffer of their own (215 leaves).
+  trunk, and each is copied to every leaf that holds its registers as an ``ICGx5`` (4,064 copies in
+  release 1.0), so that a copy is clocked only its own delay ahead of its registers. Ungated registers on a
+  leaf that also drives copies go behind a buffer of their own (220 leaves).
 * balance. ``BUFx2`` delay chains bring every leaf to the mean arrival at SS, and each bank ``clk``
   pin to that time less the bank's own insertion delay, read from its slow timing view. This is done
   after the tree and again on the global route's parasitics.
 
-T26's ECO database holds 2,060 buffers, 4,083 gate copies, 728 delay buffers and 427 dummy loads on
-``clk``, over 24,664 register clock pins and the eight bank pins. The arrivals below are from the
-flow's report on the ECO database (``clock_arrival.txt``, extracted parasitics) and from the
-clocks check of the sign-off run on it; the bank's own figures are from S12's sign-off.
+Release 1.0's ECO database holds 2,161 buffers, 4,064 gate copies, 701 delay buffers and 503 dummy
+loads on ``clk``, over 24,668 register clock pins and the eight bank pins. The arrivals below are
+from the flow's report on the ECO database (``clock_arrival.txt``, extracted parasitics) and from the
+clocks check of the sign-off run on it. The bank's own figures are from its sign-off, the same in
+S12 and in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -240,38 +244,44 @@ clocks check of the sign-off run on it; the bank's own figures are from S12's si
      - SS
      - FF
      - run
-   * - mean arrival at the top's 24,664 ``clk`` registers
-     - 863.8 ps
-     - 518.7 ps
-     - T26 ECO
+   * - mean arrival at the top's 24,668 ``clk`` registers
+     - 844.0 ps
+     - 504.0 ps
+     - release
    * - spread of those registers
-     - 808.5 to 921.8 ps
-     - 474.7 to 578.4 ps
-     - T26 ECO
+     - 777.4 to 925.5 ps
+     - 462.6 to 575.0 ps
+     - release
    * - 2,954 port registers, from the mean (R6 allows 44.4 ps)
+     - -45.2 to +50.9 ps (9 over)
+     - -34.2 to +45.7 ps (6 over)
+     - release
+   * - the same in T26 after its ECO
      - -35.8 to +36.0 ps
      - -33.3 to +32.5 ps
      - T26 ECO
    * - bank ``clk`` pins
-     - 590.1 to 623.8 ps
-     - 358.7 to 393.3 ps
-     - T26 ECO
+     - 574.0 to 619.7 ps
+     - 350.6 to 377.3 ps
+     - release
    * - bank insertion delay, pin to mean register
      - 251.3 ps
      - 146.4 ps
-     - S12
+     - S12, release
    * - bank port registers, from the mean
      - 17.5 ps
      - 14.8 ps
-     - S12
+     - S12, release
    * - ``reg_clk``, mean arrival and port skew
-     - 338.2 ps, 106.6 ps (limit 200)
-     - 211.1 ps, 78.1 ps
-     - T26 ECO
+     - 319.8 ps, 87.5 ps (limit 200)
+     - 192.0 ps, 58.3 ps
+     - release
 
-A bank's registers therefore see the clock at about 841 to 875 ps at SS, around the top's mean of
-863.8 ps. The worst clock-pin slew at TT is 43.9 ps (limit 60 ps), and no port register is outside
-R6's window in sign-off's clocks check. The tree takes 31.6 of the 35.5 mW of idle power.
+A bank's registers therefore see the clock at about 825 to 871 ps at SS, around the top's mean of
+844.0 ps. In release 1.0 sign-off's clocks check fails on 9 port registers at SS (the worst is the
+west copy of the read request row, 50.9 ps after the mean) and on three ``reg_clk`` pins of
+the register bridge whose slew is 121.6 ps at TT against 60 ps. T26 after its ECO passed the same
+check, with its worst clock-pin slew at 43.9 ps. The tree takes 31.8 of the 35.7 mW of idle power.
 
 Power grid and IR drop
 ----------------------
@@ -302,21 +312,23 @@ first routed top read 3.51% (runs T12 and T17).
    :widths: 22 26 26 26
 
    * - rail
-     - bank (S12), of 1%
-     - top (T26 ECO), of 2%
+     - bank, of 1%
+     - top, of 2%
      - both, of 3%
    * - VDD
      - 0.395% (2.76 mV at the map)
-     - 1.286% (9.00 mV at ``u_bank6``)
-     - 1.680%
+     - 1.285% (8.99 mV at ``u_bank6``)
+     - 1.679%
    * - VSS
      - 0.427% (2.99 mV at the map)
-     - 1.284% (8.99 mV at ``u_bank4``)
-     - 1.711%
+     - 1.283% (8.98 mV at ``u_bank4``)
+     - 1.710%
 
-The drops are sign-off's static analysis (its ir check) with ideal supplies at the pins, on the
-bank's ECO database of S12 and the top's ECO database of T26. The sums are ``scripts/ir_split.py`` on
-both runs' reports. The taller Revision 1 die kept T21's grid and its drop (T21: 1.289% and 1.287%).
+The drops are sign-off's static analysis (its ir check) with ideal supplies at the pins, on both
+levels' ECO databases in release 1.0's ``make signoff``, and the sums are ``scripts/ir_split.py`` on
+its two sign-off reports (the run's own IR split). The bank's figures equal S12's. The taller
+Revision 1 die kept T21's grid and its drop (T21: 1.289% and 1.287%, T26 after its ECO 1.286% and
+1.284%).
 
 Read latency and idle power
 ---------------------------
@@ -339,38 +351,41 @@ stage's budget in its Read path and latency section.
    * - read latency, request to data at the top's ports
      - 7 cycles, equal for every bank
      - 7 cycles for every bank (least 7, most 7)
-     - RTL bench; T26 ECO gate-level runs
+     - RTL bench; release gate-level runs
    * - idle standard-cell power against the workload's
      - 15%
-     - 13.9% (35.48 of 255.82 mW)
-     - T26 ECO, ``scripts/idle_power.py``
+     - 13.9% (35.71 of 256.65 mW)
+     - release, ``scripts/idle_power.py``
 
 The latency is the bench's figure on the Revision 1 RTL, with its equal-latency check for every bank,
-and the sign-off gate-level runs of T26's ECO netlist (``signoff run ... --only gatesim``, 24 of 24
-items) print ``read latency 7`` for each bank in every run. The idle ratio is measured on T26's ECO
-database with the bank's ECO netlist of S12, each with its own SPEF, at TT, from the bench's idle and
-workload runs. It counts the clock tree (31.60 mW idle, 55.76 mW in the workload) and leaves the
+and the gate-level runs of release 1.0's sign-off on the top's final netlist (its gatesim check, 24 of
+24 items) print ``FIGURE read_latency 7`` and ``read latency 7`` for each of the eight banks in every
+run (584 to 1,432 slots a bank). The idle ratio is measured on release 1.0's ECO databases of both
+levels, each with its own SPEF, at TT, from the bench's idle and workload runs, with the scripts of
+commit d662fb5. It counts the clock tree (31.80 mW idle, 56.06 mW in the workload) and leaves the
 memories out. The tree's leaf copies of the clock gates have no RTL name, and take the duty of the
-register that drives their enable where one does (1,676 of 4,083); the timer propagates the rest.
+register that drives their enable where one does (2,369 of 4,064); the timer propagates the rest,
+and 97.2% of registers, gates and memory outputs are annotated. The release commit's own script,
+without that step, annotates 93.3% and so fails its 95% floor (``make signoff`` of the release).
+T26 after its ECO measured 13.9% as well (35.48 of 255.82 mW).
 
 Routed layout
 -------------
 
-.. image:: images/disp_top_route_t26.png
-   :alt: routed top of trial T26, cells coloured by unit
+.. image:: images/disp_top_route_release.png
+   :alt: routed top of release 1.0, cells coloured by unit
 
-The routed top of T26 before its ECO, 601.1 x 392.0 um, cells coloured by unit from its final
-database. The lane buffers, crossbar and rank unit sit at the centre, the lane ports and histograms
-at the west end, the write relays on the centre line of each half, the read relays in a diagonal
-towards the east edge, and the collection register against it. The ECO added 446 slew buffers, 167 hold
-delay cells and 27 clock buffers, and sized 1,551 cells, which does not show at this scale.
+The routed top of release 1.0 after its ECO, 601.1 x 392.0 um, cells coloured by unit from its ECO
+database (``flow/disp_top/layout_image.tcl`` and ``layout_image.py``, 720 pixels wide). The lane
+buffers, crossbar and rank unit sit at the centre, the lane ports and histograms at the west end,
+the write relays on the centre line of each half, the read relays in a diagonal towards the east
+edge, and the collection register against it. The clock tree is drawn in magenta.
 
 What was not checked
 --------------------
 
-T26 is not signed off. Its setup, hold and electrical checks are open (listed in
-``signoff/pending``), and its flat timing fails. Timing through the memories rests on their
+The top of release 1.0 is not signed off. Its setup, hold, clocks and electrical checks are open
+(listed in ``signoff/pending``), and its flat timing fails. Timing through the memories rests on their
 typical-only views, so the bank's figures that involve them are estimates. The layer figures of the
 long buses and the stage segments are read from the database for this record and are not part of any
-sign-off check. Release 1.0's run rebuilds both levels from a clean checkout, and its figures will
-replace these.
+sign-off check.

@@ -58,12 +58,13 @@ carry the slow clock-to-output, and a driver on the clock port would be counted 
 Liberty, SDC and SPEF files are in ps and fF.
 
 The committed constraints count every port budget from the register nearest the mean clock arrival,
-which a helper of the sign-off installation finds on the built tree. The hand-off SDC is therefore
+which a procedure of the sign-off installation (its ``sdc.tcl``) finds on the built tree. The hand-off SDC is therefore
 written out for each mode (``flow/scripts/mode_sdc.tcl``) on the final database and its SPEF at the
 slow corner, with that register named as the reference pin of every port delay. The integrator needs
-no helper to read it. The session reads the sequential cells' Liberty without the clock gates'
+nothing from the sign-off installation to read it. The session reads the sequential cells' Liberty without the clock gates'
 open-gate condition (see Partition budgets), and in both modes it then names the register that
-sign-off's own slow session chooses (``g_bus[0].g_slice[2].slice_payload[2]`` in the bank of S12).
+sign-off's own slow session chooses (``g_bus[0].g_slice[2].slice_payload[2]`` in the bank of S12 and
+of release 1.0).
 Before that change the shift-mode session lost the gated registers' clock and picked another
 register.
 
@@ -79,8 +80,8 @@ final ECO GDS into the top (``BANK_GDS``, given to the flow as an additional GDS
 off their ECO databases (``results/.../eco``). ``make handoff``
 checks the gathered file against the gathered bank GDS with ``flow/scripts/gds_banks.py`` (KLayout):
 eight placed copies, the same outline, the same shapes on every layer and the same child cells. On
-the ECO GDS of T26 with the bank of S12 each copy holds 291,372 shapes on 13 layers
-(``gds_banks: PASS``). The memories (``fakeram7_64x256``,
+the ECO GDS of release 1.0 each copy holds 291,372 shapes on 13 layers (``gds_banks: PASS``), as on
+T26 with the bank of S12. The memories (``fakeram7_64x256``,
 ``fakeregfile_128x64``) are empty cells in both GDS files, because the kit has no layout for them.
 
 Partition budgets
@@ -92,7 +93,8 @@ from the mean clock arrival at the bank's registers, with a minimum delay of 0 o
 specification derives them in its Budgets section. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs carry 5 fF, as the top's spine presents them.
 
-The slack columns are measured on the bank's ECO database of run S12, whose whole sign-off passes,
+The slack columns are measured on the bank's ECO database of release 1.0, whose whole sign-off passes
+(the same figures as run S12),
 by ``make port-budgets`` (``scripts/port_budgets.tcl``, one OpenSTA session for each corner and mode,
 with the committed constraints and the extracted parasitics). Each is the worst path that starts at
 a port of the group (for outputs, ends at one), in func mode at 888 ps, and in shift mode at 10 ns
@@ -177,10 +179,11 @@ them. They count from the mean clock arrival at the top's registers, with a mini
 Inputs are driven by ``BUFx4_ASAP7_75t_R``. The read port's outputs carry 10 fF, every other output
 5 fF.
 
-The slack columns are measured as for the bank on the top's ECO database of T26, the last routed
-top, which is not signed off, so the negative figures are open items (``signoff/pending``). The
-top's worst figures equal sign-off's on the same database (setup -134.3 ps at SS on 436 endpoints,
-hold -26.5 ps at FF).
+The slack columns are measured as for the bank on the top's ECO database of release 1.0, which is
+not signed off, so the negative figures are open items (``signoff/pending``). Over all endpoints the
+top has -192.7 ps setup at SS (1,145 endpoints) and -1.7 / -19.2 ps hold at SS / FF (4 and 7
+endpoints), all on its own paths. T26 after its ECO, the best routed top so far, had lanes in at
+-41.2 ps and the read port's inputs at -76.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -195,64 +198,65 @@ hold -26.5 ps at FF).
    * - token lanes, inputs
      - 360 / 0 ps
      - specification, Budgets (gather DMA next to the lanes)
-     - -41.2 ps (13)
-     - -3.6 ps (1)
-     - -8.5 ps (1)
+     - -69.0 ps (18)
+     - +26.3 ps
+     - +20.6 ps
    * - token lanes, ``laneL_ready``
      - 360 / 0 ps
      - specification, Budgets
-     - +207.5 ps
-     - +184.9 ps
-     - +86.4 ps
+     - +217.8 ps
+     - +174.5 ps
+     - +73.4 ps
    * - read port, inputs
      - 400 / 0 ps
      - specification, Budgets (expert engines across the cluster)
-     - -76.8 ps (8)
-     - +11.9 ps
+     - -125.3 ps (13)
+     - +27.8 ps
      - +23.0 ps
    * - read port, outputs (with ``rd_req_ready``)
      - 400 / 0 ps
      - specification, Budgets
-     - +107.8 ps
-     - +98.1 ps
-     - +30.2 ps
+     - +56.4 ps
+     - +93.8 ps
+     - +33.0 ps
    * - register port, inputs (``reg_clk``)
      - 2,000 / 0 ps
      - specification, Budgets
-     - +1,334.0 ps
-     - +102.0 ps
-     - +76.6 ps
+     - +1,496.9 ps
+     - +56.5 ps
+     - +40.6 ps
    * - register port, outputs (``reg_clk``)
      - 2,000 / 0 ps
      - specification, Budgets
-     - +1,442.4 ps
-     - +258.9 ps
-     - +155.1 ps
+     - +1,664.3 ps
+     - +123.3 ps
+     - +58.2 ps
    * - scan and test inputs (shift)
      - 30% of the port's clock period
      - specification, Budgets
-     - +6,049.2 ps
-     - +38.2 ps
-     - +13.4 ps
+     - +6,134.8 ps
+     - +53.8 ps
+     - +29.9 ps
    * - scan outputs (shift)
      - 30% of the port's clock period
      - specification, Budgets
-     - +6,209.8 ps
-     - +173.5 ps
-     - +105.9 ps
+     - +6,210.2 ps
+     - +197.8 ps
+     - +92.8 ps
    * - ``rst_n``, ``reg_rst_n``
      - 30% of the period from the clock's edge at the pin (266.4 and 1,200 ps)
      - specification, Budgets
-     - +577.1 ps
+     - +576.4 ps
      - no hold check
      - no hold check
 
-The lanes' setup misses at SS are ``laneL_valid`` into the lane port's ready flop and twelve more
-control endpoints, and their one hold miss is ``lane1_expert1[1]`` into the route store's beat field.
-The read port's input misses are ``rd_req_op`` into the half control's state. The top's worst
-setup path is internal (the injection fields into ``u_bank0``), and its worst hold is the register
-bridge's scan path ``reg_rdata[15]`` to ``request_level`` (-26.5 ps at FF in both modes). The
-register port's ``reg_req`` reaches a leaf clock-gate enable with 1.3 ns to spare.
+The lanes' setup misses at SS are ``laneL_valid`` into the lane port's credit counter and 17 more
+control endpoints. The read port's input misses are ``rd_req_op`` into the half control's state
+(``fill_ready``). Every port meets hold. The top's worst setup path is internal (the injection fields
+into ``u_bank0``), and its worst holds are on its own paths, the segment scan's clipped count into
+the table buffer (-19.2 ps at FF) and a scan path from the rank unit into the segment table
+(-1.7 ps at SS). The register port's ``reg_req`` reaches a leaf clock-gate enable with 1.5 ns to
+spare.
 
 The top has 31 scan ports, with ``scan_in[30]`` on ``reg_clk``, all at 3,000 ps in shift mode.
 
@@ -262,8 +266,8 @@ Pin order
 The pin order of each level is generated from its final database by ``make bank-pin-order`` and
 ``make top-pin-order`` into ``doc/pins/disp_bank.txt`` and ``doc/pins/disp_top.txt``. Each file lists
 the pin groups along every edge in edge order, with their layers and first and last pin centres, and
-names the database it was read from. The committed files are from the bank of run S12 and the top
-of T26 after its ECO, and are written again from the final run. The bank's order is defined in ``flow/disp_bank/pin_order.tcl``, and
+names the database it was read from. The committed files are from release 1.0's ECO databases of
+both levels, whose pin order equals that of the bank of run S12 and the top of T26. The bank's order is defined in ``flow/disp_bank/pin_order.tcl``, and
 ``build/disp_bank/pin_order.txt`` records it pin by pin for each run.
 
 The bank (132.829 x 88.957 um) has all 1,485 signal pins on its north edge, alternating between M3
