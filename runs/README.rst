@@ -479,8 +479,38 @@ typical-only views and are estimates.
      -
      - sign-off drc PASS
      - 3,457.9 um2
+   * - R1.0 bank
+     - bank
+     - release 1.0, ``make signoff`` from a clean checkout of 3c6f9f6: whole sign-off (SIGNOFF PASS, 29 checks) and ``--release`` (SIGNOFF PASS)
+     - +3.3 at sign-off
+     -
+     - +20.0 (SS), +7.8 (FF) at sign-off
+     -
+     - sign-off drc PASS
+     - 3,457.9 um2
+   * - R1.0 top
+     - top
+     - release 1.0: placement, tree, global route (overflow 3, -117.6 after repair), detailed route (0 violations), ECO with a whole route (0 violations), views, whole sign-off (SIGNOFF FAIL: slack, clocks, electrical open, record)
+     - -192.7 at sign-off
+     - -62,770 at sign-off
+     - -1.7 (SS), -19.2 (FF) at sign-off
+     - 3
+     - 0 (router), sign-off drc PASS
+     - 19,286 um2 standard cells
+   * - T32
+     - top
+     - ECO edit session on release 1.0's routed base database with the halfway slew buffers (commit d552a9b); not routed
+     - -131.4 before the new nets' parasitics, -135.1 with placement parasitics
+     -
+     - +2.8 (SS), +1.0 (FF) before parasitics
+     -
+     -
+     -
 
-Records: ``bank_placement.rst`` (B0 to B4), ``bank_clock_tree.rst`` (C1 to G3),
-``bank_route_signoff.rst`` (F4, S1 and the ECO), ``bank_closure.rst`` (C5 to S10),
-``top_placement.rst`` (T1 to T9), ``top_clock_tree.rst`` (T10 to T16), ``top_route.rst`` (T12, T19 and T21 routed; S11 with T21), ``top_global_route.rst`` (T17, T18 and its trials, the top grid),
-``top_revision1.rst`` (Revision 1: trials T21-ck, T22 to T31, T26 routed and its ECO), ``release.rst`` (release 1.0's run), ``protocol_models.rst`` and ``bench_mutants.rst``.
+
+Records, by title: *Bank partition through placement* (B0 to B4), *Bank partition clock tree* (C1 to
+G3), *Bank partition routed and signed off once* (F4, S1 and the ECO), *Bank closure to sign-off* (C5
+to S10 and S12), *Top level through placement* (T1 to T9), *Top clock tree* (T10 to T16), *Top
+routed* (T12, T19 and T21 routed, S11 with T21), *Top global routes of T17, T18 and T20, and the top
+grid*, *Top, Revision 1* (trials T21-ck to T32, T26 routed and its ECO), *Release 1.0 run*, *Own
+checks before the top is routed*, *Protocol models* and *Bench, coverage and mutants on the RTL*.

@@ -9,81 +9,80 @@ expert engine reads one row group of 2,048 bits plus map per request. The design
 1.125 GHz (888 ps) as eight hardened copies of `disp_bank` around a top-level spine (`disp_top`), with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed top, run T26](doc/images/disp_top_route_t26.png)
+![Routed top, release 1.0](doc/images/disp_top_route_release.png)
 
-The last routed top, trial T26 (commit 70fd1e0, Revision 1; die 601.1 x 392.0 um, see
-runs/top_revision1.rst): cells by unit from its final database, the eight banks above and below the
-spine, the lane ports and histograms at the west end and the collection register at the east edge.
+The routed top of release 1.0 after its timing ECO (601.1 x 392.0 um): cells coloured by unit, the
+eight banks above and below the spine, the lane ports and histograms at the west end, the lane
+buffers, crossbar and rank unit at the centre and the collection register at the east edge
+(floorplan record, Routed layout).
 
-**The design is not signed off.** The bank partition is signed off: its whole sign-off run ends
-SIGNOFF PASS on its ECO database, last in run S12 on the Revision 1 RTL and on views that carry its
-input pins' slew limit (figures in `runs/signoff.csv`). The top is not. Its last whole sign-off run,
-on run T21 before Revision 1, ended SIGNOFF FAIL on timing, clocks and electrical (setup -467.1 ps at
-SS, hold -148.2 ps, port registers 127.7 ps from the mean). Revision 1's first routed layout, trial
-T26, routed with no violation and times at -116.6 ps setup at SS (TNS -27.5 ns) and -37.2 ps hold in
-the flow's own final report, with 941 pins over the 320 ps slew limit; these rows stand in
-`signoff/pending`. The top's timing ECO (`make top-eco`) on routed T26 (runs/top_revision1.rst,
-"ECO on T26, fifth round") edits the routed database and routes the whole top again from the edit
-session's guides, with no violation: at sign-off setup is -134.3 ps at SS on 436 of 63,087
-endpoints (TNS -6.1 ns, from -116.6 ps on 1,202 endpoints and -27.8 ns), hold misses only on one
-scan path of the register bridge (-26.5 ps at FF), 188 pins remain over the slew limit (927 before),
-and sign-off's clocks check passes (port registers within 36 ps of the clock's mean). Its worst path
-runs through one of its own slew buffers, placed beside a bank pin at the end of a long wire; the
-ECO now puts such buffers halfway (not yet run). Its incremental route had failed four times
-(records, rounds two to four).
+**Release 1.0 is commit 3c6f9f6, and it is not signed off.** Its `make -j3 -k signoff` ran from a
+clean clone of that commit with an empty build folder, from 2026-12-26 18:21 to 2026-12-27 07:43 UTC
+(about 12 h 40 min of running, stopped twice and continued from its finished stages; run record
+*Release 1.0 run*). The figures below come from that run unless a row names another.
 
-Release 1.0 is not declared. Its `make -j3 -k signoff` from a clean checkout of commit 3c6f9f6 with
-an empty build folder started on 2026-12-26 at 18:21 UTC; the bank's whole sign-off in it ended
-SIGNOFF PASS (29 checks, setup +3.3 ps and hold +7.8 ps, as in S12). The run was resumed from its
-finished stages at 21:59; its top routed with no violation at -168.4 ps setup at SS (hold -40.7 ps)
-in the flow's final report; after its timing ECO (routed again with no violation) the flow's report
-gives setup -192.7 ps at SS (TNS -62.2 ns) and hold -4.8 / -19.2 ps at SS / FF, and its views and
-sign-off were still to come when this state was written (runs/release.rst). A Revision 1 top with its ECO takes longer than one working session
-(placement about 70 minutes, detailed route about 2.4 hours, the ECO's route about 1.6 hours, the
-top's sign-off about 70 minutes), so the run continues from its finished stages.
+| level | whole sign-off in `make signoff` | `signoff run ... --release` |
+|---|---|---|
+| bank `disp_bank` | SIGNOFF PASS, 29 checks (setup +3.3 ps, hold +7.8 ps) | SIGNOFF PASS, 29 checks |
+| top `disp_top` | SIGNOFF FAIL: 26 checks pass; slack, clocks and electrical open; record fails | see the run record (started 07:45, under way when this was written) |
 
-Revision 1 changes the design at those causes (doc/design_review.rst, R9 to R21): lane buffers at the
-spine's centre on credits, a write relay in each spine half, a read relay for each bank (the read
-latency is now 7 cycles, the limit), the stage registers fixed in regions of the floorplan, a 214 um
-spine, fifteen top scan chains and a clock tree with the clock-gate copies at its leaves. Its RTL
-passes the bench (12 runs, with checks for the latency, the landing, the credit loop and every word),
-coverage, mutants and both protocol models. Five placements of it reached the global route (trials
-T22 to T26, runs/top_revision1.rst). The best, T26 (commit 70fd1e0, whose RTL adds enables from flops,
-a registered clip, a fill table copy and per-bank control copies to T24's, with the clock tree held
-out of repair): setup -84.7 ps after the global route's repair (TNS -16 ns; T24 -139.2 ps and -77 ns,
-T21's global route -237.5 ps and -589 ns), hold -23.0 ps with 4,236 hold buffers, 6 units of
-overflow. T26 is the first Revision 1 layout sent to detailed routing, at -84.7 ps against the -30 ps
-that the closure plan asks for before routing, to measure the routed correlation. Trials T29 and T30
-(branches rev1-t29 and rev1-t30) reached the global route at -156.1 and -107.6 ps after repair: the
-inject relay and a bit-by-bit order of the lane buffers' and crossbar's flops fixed their classes
-(the crossbar from 778 failing endpoints at -185.3 ps to 115 at -67.8 ps), while the rank loop's
-placement varied by some 90 ps between runs. Trial T31 (branch rev1-t31, T30 with the read pointer
-copies left to the placer and T28's column reset regions taken out) reached -144.0 ps after the
-global route's repair. None of the three beats T26, whose placement of the rank loop and the half
-control was the best so far, so none was routed.
+The bank partition is signed off. The top is not: setup misses by 192.7 ps at SS on 1,145 of 63,076
+endpoints (TNS -62.8 ns), hold by 19.2 ps at FF on 7 endpoints of its own logic, 9 of 2,954 port
+registers stand up to 50.9 ps from the clock's mean against R6's 44.4 ps, three `reg_clk` pins see
+121.6 ps of clock slew against 60 ps, and 239 pins exceed the 320 ps slew limit. The record check
+fails because `runs/signoff.csv` still holds the top's figures of run T21, before Revision 1. Every
+other check of the top passes, among them routing (no violation), DRC, LVS (traced), IR (1.285% of
+2%), power, the 24 gate-level runs (read latency 7 cycles for every bank), equivalence, coverage and
+mutants. The project's own scan-shift simulation passes through all 31 top chains and the banks'
+(52,321 scan flops) and the idle ratio is 13.9%; flat timing fails (setup -202.7 ps, port-register
+skew 78.1 ps).
+
+The best routed top so far is trial T26 after its ECO (commit 70fd1e0 for the layout): at sign-off
+setup -134.3 ps at SS on 436 endpoints (TNS -6.1 ns), hold -26.5 ps at FF on one scan path, clocks
+passing and 188 slew pins. The release's layout differs from T26's in its placement (12 threads
+against 5, and the RTL's earlier table-write flags), and its global route after repair was 32.9 ps
+worse (-117.6 against -84.7 ps). In both, the worst path after the ECO runs through one of the ECO's
+own slew buffers placed beside a bank pin at the end of a long wire (the injection fields into
+`u_bank0`). The ECO script after the release puts those buffers halfway between driver and loads
+(commit d552a9b); on the release layout its edits are made (trial T32) but not yet routed, and a
+probe with placement parasitics cannot tell the two placements apart (-135.1 ps both), so only the
+route will show the effect.
+
+Revision 1 changed the design at the causes found in the first full pass (Design review, rows R9 to
+R21): lane buffers at the spine's centre on credits, a write relay in each spine half, a read relay
+for each bank (the read latency is now 7 cycles, the limit), the stage registers fixed in regions of
+the floorplan, a 214 um spine, fifteen top scan chains and a clock tree with the clock-gate copies at
+its leaves. Its RTL passes the bench (12 runs, with checks for the latency, the landing, the credit
+loop and every word), coverage, mutants and both protocol models. Trials T22 to T31 are in the run
+record *Top, Revision 1*. The placement of the rank loop, the lane heads and the half control, which
+are left to the placer, moves their slack by up to 90 ps from run to run, and this is what the
+release's layout lost against T26.
 
 ## Targets and results
 
 | target | limit | measured | where |
 |---|---|---|---|
-| strip of 128 tokens, uniform top-2 routing | at most 80 cycles | 75.22 cycles | bench workload run, `bench_strip_cycles` (Revision 1 RTL, bank run S12) |
-| read latency, request to data, every bank | at most 7 cycles | 7 cycles, equal for all banks and ops | bench, `bench_read_latency`, with a per-bank check |
+| strip of 128 tokens, uniform top-2 routing | at most 80 cycles | 75.22 cycles | bench workload run, `bench_strip_cycles` (release, both levels) |
+| read latency, request to data, every bank | at most 7 cycles | 7 cycles, equal for all banks and ops, on the RTL bench and in the 24 gate-level runs of the final netlist | release: bench `bench_read_latency` with a per-bank check, top gatesim |
 | pointer advance in one cycle | 2 | 2 (a strip on two experts takes 64 to 65 cycles) | bench same_expert run |
-| cells per partition (estimate) | about 21,000 | 21,087 synthesized, 24,108 placed, at queue depth 5 | bank run F4 |
-| cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 66,311 synthesized, 85,127 at the global route with the tree and repair buffers (T22) | top trial T22 |
+| cells per partition (estimate) | about 21,000 | 21,087 synthesized, 25,279 placed and routed | release (bank) |
+| cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 69,896 synthesized, 115,571 placed and routed with the tree, repair and ECO cells; 220,840 logic cells over both levels | release (top) |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
-| partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | bank run S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps at sign-off; top routed (T21, before Revision 1): -467.1 ps; Revision 1 routed: -116.6 ps on 1,202 endpoints at sign-off (T26; -84.7 ps at its global route after repair), after the top's ECO -134.3 ps on 436 endpoints, TNS -6.1 ns | bank runs S12 and the release run, top runs T21, T26 and T26 ECO (sign-off) |
-| hold at SS and FF | 0 | bank: +7.8 ps at sign-off; top routed (T21): -148.2 ps SS, -120.3 ps FF; Revision 1 routed: -20.5 ps SS, -27.0 ps FF at sign-off (T26), after the top's ECO -6.5 ps SS and -26.5 ps FF on one scan path (6 endpoints) | bank run S12, top runs T21, T26 and T26 ECO (sign-off) |
-| port-register skew (R6) | 44.4 ps | bank: 26.4 / 20.1 / 16.0 ps at SS / TT / FF; top routed (T21): 127.7 ps, 291 of 3,597 over; Revision 1 routed (T26): 108.2 ps at SS on one register of 2,954 (a new copy of the east request valid), all others within; after the top's ECO all 2,954 within -35.8 to +36.0 ps at SS and -33.3 to +32.5 ps at FF (flow's report) | bank run S2, top runs T21, T26 (sign-off) and T26 ECO (flow) |
-| SLVT share | at most 28% | bank routed: 0.4%; top routed: 3.2% (T21), 4.4% (T26, 4,945 of 112,762 standard cells) | `scripts/slvt_share.tcl` on runs S11, T21 and T26 |
-| idle standard-cell power | at most 15% of workload | routed top T21: 14.6% (34.41 of 236.29 mW, clock tree included); Revision 1 after the top's ECO: 13.9% (35.48 of 255.82 mW) | `scripts/idle_power.py` on runs T21 and T26 ECO |
-| static IR drop | 3% (1% bank, 2% top) | bank: 0.39% VDD, 0.43% VSS; top routed: 1.29% | bank run S2, top run T21 |
-| IR drop of both levels added | 3% | 1.683% VDD, 1.714% VSS | `scripts/ir_split.py` on runs S11 and T21 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 25 checks pass; slack, clocks and electrical open | top run T21 |
-| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; 29 in the release run's `make signoff` from a clean checkout (commit 3c6f9f6) | bank run S12 (`--record`) on the Revision 1 RTL, release run |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (two control survivors that no port shows, see runs/bench_mutants.rst) | `signoff run ... --only mutants` on the RTL of trial T26 with the capacity run's large clips |
-| coverage of lines and branches | 90% | 99.2% of lines, 98.0% of branches | `signoff run ... --only coverage` on the RTL of trial T26 |
+| partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | release (bank), as S12 |
+| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps; top: -192.7 ps on 1,145 endpoints (TNS -62.8 ns), met at TT and FF; best routed top T26 after its ECO -134.3 ps on 436 endpoints; T21 (before Revision 1) -467.1 ps | release sign-off; T26 ECO and T21 sign-off |
+| hold at SS and FF | 0 | bank: +20.0 ps SS, +7.8 ps FF; top: -1.7 ps SS (4 endpoints), -19.2 ps FF (7 endpoints); T26 after its ECO -26.5 ps FF on one scan path | release sign-off; T26 ECO sign-off |
+| port-register skew (R6) | 44.4 ps | bank: 17.5 / 14.1 / 14.8 ps at SS / TT / FF; top: 50.9 ps at SS, 9 of 2,954 over (48.1 and 45.7 ps at TT and FF, 6 over); T26 after its ECO all within 36.0 ps | release sign-off; T26 ECO sign-off |
+| clock-pin slew at TT | 60 ps | bank: 50.9 ps; top: 121.6 ps on 3 `reg_clk` pins of the register bridge, all `clk` pins within | release sign-off |
+| slew at every pin | 320 ps | bank: met; top: 239 pins over at SS (worst 622.3 ps, on ECO slew buffers' inputs); T26 after its ECO 188 pins | release sign-off; T26 ECO |
+| SLVT share | at most 28% | bank 0.4%, top 5.4% (6,287 of 115,571 standard cells) | release, `scripts/slvt_share.tcl` |
+| idle standard-cell power | at most 15% of workload | 13.9% (35.71 of 256.65 mW, clock tree included) | release, `scripts/idle_power.py` of commit d662fb5 (the release commit's script stops at 93.3% annotation) |
+| static IR drop | 3% (1% bank, 2% top) | bank 0.395% VDD, 0.427% VSS; top 1.285% VDD, 1.283% VSS | release sign-off |
+| IR drop of both levels added | 3% | 1.679% VDD, 1.710% VSS | release, `scripts/ir_split.py` |
+| scan shift through every chain | no wrong bit | 31 top chains with the banks' chains, 52,321 scan flops, 0 wrong | release, `scripts/scan_shift.py` |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack, clocks and electrical open; record fails against T21's figures | release |
+| bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS | release; S12 (`--record`) |
+| mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 17 of 20, bank 26 of 30 and 17 of 20 (survivors in run record *Bench, coverage and mutants on the RTL*) | release sign-off |
+| coverage of lines and branches | 90% | top 99.2% and 98.0%, bank 98.3% and 95.0% | release sign-off |
 
 The top's own logic is more than three times the first estimate, and the estimate was corrected to
 about 60,000 cells (the locked cells ceiling is 120,000). Its flops are set by the function: the
@@ -102,7 +101,7 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the bank through global placement with its floorplan checks, the top's floorplan with its check (banks, ports, spine, stage regions), and `signoff run --early` on both levels |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout before Revision 1, run T21; Revision 1 with the top's ECO takes longer, about 10 hours by its stages) |
+| `make -j3 -k signoff FLOW_CORES=14 TOP_CORES=12` | every level rebuilt as far as the flow goes, the whole `signoff run` of each level (each run's exit status in build/signoff/status) and the project's own checks, the IR split after both runs (five hours from a clean checkout before Revision 1, run T21; about 12 h 40 min for release 1.0 with the top's ECO) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-final`, `bank-views` | the bank partition, stage by stage |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top level, stage by stage (detailed route takes about 3 hours on 7 threads and 33 GB; T26's took 31 GB on 8 threads); `top-eco` is the timing ECO on the routed database: an edit session (`eco_timing.tcl`, setting `ECO_EDIT_ONLY=1` stops it after the edits) and a whole detailed route from its guides in a session of its own (`eco_route.tcl`, about 1.6 hours on 12 threads and 37 GB; `ECO_ROUTE=incremental` keeps unchanged wires, which failed on T26) |
 | `make top-ir-probe` | static IR estimate of the placed top with sign-off's resistances, for comparing grids (not a sign-off figure) |
@@ -113,12 +112,12 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 | `make pin-order` | the pin order of both levels from their final databases into doc/pins/ |
 | `make port-budgets` | each port group's worst setup and hold slack on both levels' final databases, one OpenSTA session a corner and mode (the integration notes' budget tables) |
 | `scripts/floorplan_figures.tcl` | the floorplan record's outlines, pin slots, bus wire by layer and clock-tree make-up from a routed top (`FIG_ODB=... FIG_RUN=... openroad -no_init -exit scripts/floorplan_figures.tcl`) |
-| `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ |
+| `make handoff` | both levels' views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the assembled GDS in build/handoff/ (`HANDOFF_BUILD=DIR` gathers from another finished build, as for release 1.0) |
 
 `make ci` passed from a clean clone with an empty HOME at commits dff6d9e, ac32737, c84b646 and
-92e2a25 (every check passed, the lock check being N/A outside the project's own workspace, about 20
-minutes each); on c84b646 coverage was 99.2% of lines and 98.0% of branches and mutants 30 of 30 and
-18 of 20.
+92e2a25 (every check passed, the lock check being N/A in a clone, which holds no locked limits, about
+20 minutes each); on c84b646 coverage was 99.2% of lines and 98.0% of branches and mutants 30 of 30
+and 18 of 20. CI ran `.ci/run` on a clean clone with an empty HOME on 8fed4cd in 19 minutes.
 Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
 only when their content changes, so a checkout at another path reuses the stages. `build/` is where
 every result goes. It is never committed.
@@ -129,10 +128,11 @@ every result goes. It is never committed.
   floorplan, power grid and budgets.
 - `doc/interface.rst`: every port and register, with the outcome wherever requests meet.
 - `doc/integration.rst`: partition budgets, pin order and hand-off views.
-- `doc/floorplan.rst`: the floorplan record of the last routed top (run T21), with the revision under way.
+- `doc/floorplan.rst`: the floorplan record of release 1.0 (Revision 1), with T26 beside it.
 - `doc/pins/`: the pin order of each level, generated from its final database.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something, among them *Release 1.0
+  run*. `runs/signoff.csv` is written by `signoff run --record` and is not edited by hand.
 
 ## RTL freeze
 
@@ -144,79 +144,53 @@ table and the west copy of the request register (design review R19), trial T24's
 the registered write match, the scan sample, the overflow relays, the fill table copy, the clip
 register and the per-bank control copies (trials T25 and T26), and trial T26's tree stage for the
 buffer write flags (commit be554f8, not yet through the flow; the drop counters' reset register of
-the same commit was taken out again after trial T28). On the RTL of this state the bench passes 12 of 12 runs, coverage is 99.2% of lines and
-98.0% of branches, mutants 30 of 30 and 18 of 20 are caught, and the four-state reset simulation
-passes. Both protocol models pass on this state (make model: half ownership 296,329 states in 2 s, write
-pipeline 474,601 states in 97 s).
+the same commit was taken out again after trial T28). On the release's RTL the top's sign-off
+passes the bench (16 items, 12 runs), coverage (99.2% of lines, 98.0% of branches) and mutants (30
+of 30 and 17 of 20, the three control survivors analysed in the run record *Bench, coverage and
+mutants on the RTL*), and the four-state reset simulation passes. Both protocol models pass on this
+RTL (protocol runs M5 and M6: half ownership 296,329 states in 2 s, write pipeline 474,601 states in
+91 s and 110 s).
 
 ## What is closed and what is open
 
 Closed in this state:
 
 - specification, interface, review table (R1 to R21) and the reference model with its cases,
-- the protocol models, the write pipeline model with the write relay (474,601 states, 91 s),
+- the protocol models, the write pipeline model with the write relay (474,601 states),
 - the full RTL of Revision 1 at full size, the twelve bench runs, coverage and mutants in CI,
-- the bank partition from RTL to GDS and its ECO, with every sign-off check passing (run S12),
-- `make -j3 -k signoff` from a clean checkout, end to end, on the design before Revision 1 (runs S11
-  and T21, 5 h 1 min): both levels to GDS and views, both whole sign-off runs and every own check,
-- the hand-off targets (`make handoff`, `make pin-order`, `make port-budgets`), the integration notes
-  and the floorplan record, written from the bank of S12 and the top of T26 after its ECO; release
-  1.0's run replaces their figures,
+- the bank partition from RTL to GDS and its ECO, signed off (SIGNOFF PASS in run S12 and in release
+  1.0, with and without `--release`),
+- release 1.0's `make -j3 -k signoff` from a clean checkout, end to end: both levels to GDS and views,
+  both whole sign-off runs, the project's own checks and the IR split,
+- the hand-off folder built by `make handoff` from the release build (24 files, assembled GDS
+  checked against the bank's), the pin order, port budgets and floorplan record from the same run,
+- the scan shift through every chain of a Revision 1 top (release 1.0, 52,321 scan flops),
 - stage stamps by content, so that another checkout path reuses the stages.
 
-Open, each with its figure in `signoff/pending` (the top's rows give run T21, the last whole top
-sign-off, and T26 after its ECO, the last measured layout):
+Open, each with its figure in `signoff/pending`:
 
-- the top's timing. T21 (before Revision 1): setup -467.1 ps at SS, rd_data outputs -434.5 ps, hold
-  -148.2 ps at SS and -120.3 ps at FF. Revision 1 at the global route (trial T26): setup -191.2 ps
-  before repair and -84.7 ps after three rounds (TNS -16 ns), hold -23.0 ps with 39 endpoints that
-  have no setup slack. What leads after repair: the half control's release path from
-  ``rd_req_valid`` (-84.7 ps, design review R16, open because moving the release to the E0 register
-  shifts the refill by one cycle at the ports), the lane phases from ``lane0_valid`` (-69.2 ps, on
-  port registers that stand 87.7 ps before the clock's mean), the lane heads (-66.6 ps), the bank
-  pins' reset and injection fields (-62.9 ps; the inject relay of trials T29 and T30 takes the
-  injection fields to -15.7 ps), the segment scan (-51.7 ps) and the rank loop (-38.8 ps, and up to
-  -126.2 ps in T29, whose loop was placed worse). T30's bit order fixes the crossbar class that
-  led routed T26; T29 to T31 (-156.1, -107.6 and -144.0 ps after repair) are not routed, since the
-  placement of the rank loop, the lane heads and the half control, which are left to the placer,
-  moves their slack by up to 90 ps from run to run;
-- the top's timing ECO (`make top-eco`): on routed T26 its edit session takes setup from -116.6 to
-  -33.5 ps at SS before the new nets' parasitics (446 slew buffers, 167 delay cells, 1,551 faster
-  cells, 19 clock buffers on 17 early port registers, 8 for clock slew). Routed again as a whole
-  (no violation), T26 measures at sign-off -134.3 ps setup at SS on 436 endpoints (TNS -6.1 ns):
-  the injection fields to u_bank0 through a slew buffer beside the bank pin (-134.3 and -99.2 ps),
-  then the crossbar from lane 1's read pointer (-93.5 ps); what its edits left before the route
-  was the rank loop (-33.5 ps), where clock skew and OCV between the lane head and pointer registers
-  cost 62 ps. A second round on the routed ECO database (`ECO_FROM=eco ECO_PREFIX=eco2`) and the
-  halfway slew buffers are not yet run;
-- the top's clocks: 127.7 ps port-register skew in T21 (291 registers over); routed T26 at sign-off:
-  one register of 2,954 over (``u_read_control.east_request_valid[2]``, 108.2 ps before the mean at
-  SS) and four reg_clk pins over the 60 ps clock slew at TT, both handled by the ECO's clock buffers;
-  after its route sign-off's clocks check passes on T26 (port registers within 36 ps of the mean in
-  the flow's report), and its pending row was removed; the release run measures its own layout;
-- electrical: 2,250 slew pins at SS in T21, 927 in routed T26 (worst 540.1 ps), 188 after the ECO
-  (worst 629.9 ps, on the ECO's own slew buffers' inputs); T26's fifteen top scan outputs have no
-  port buffer (fixed in the placement script, which the release run uses);
-- flat timing fails with the above (T21: setup -452.1 ps, hold -165.3 ps, port skew 144.9 ps; T26
-  after the ECO, both levels' parasitics stitched into one SPEF: setup -146.1 ps, hold -12.3 ps at SS
-  and -26.5 ps at FF on the top's own paths, port-register skew 65.0 ps at SS on the write relays'
-  payload registers); an earlier reading that left the bank side of the boundary nets without
-  parasitics had shown false hold misses into the read relays;
-- the idle power ratio passes on Revision 1 (13.9% on T26 after the ECO, with the leaf copies of the
-  clock gates given their enable register's duty; the SLVT share of routed T26 is 4.4%, and the ECO's
-  edits take it to 5.0%);
-- release 1.0: its `make signoff` from a clean checkout (commit 3c6f9f6) is under way (above); the
-  pin order, integration notes and floorplan record give the bank of S12 and the top of T26 after
-  its ECO until it ends, and the hand-off folder is built from its results;
+- the top's setup: -192.7 ps at SS on 1,145 endpoints in release 1.0 (TNS -62.8 ns), led by the
+  injection fields into `u_bank0` through an ECO slew buffer beside the bank pin, then the rank
+  unit, the lane heads and the segment scan. The best routed top, T26 after its ECO, reached -134.3
+  ps on 436 endpoints. The causes are the placement of the rank loop, lane heads and half control,
+  which varies by up to 90 ps between placements, and the ECO's slew buffers at the far end of long
+  wires; the halfway buffers of commit d552a9b are edited into the release layout (T32) but not
+  routed;
+- the top's hold: -19.2 ps at FF on 7 endpoints (the segment scan's clipped count into the table
+  buffer) and -1.7 ps at SS on a scan path, in release 1.0; the ECO's hold cells are placed before
+  the new route, which then lengthens or shortens the paths they were sized for;
+- the top's clocks: 9 of 2,954 port registers up to 50.9 ps from the mean against 44.4 ps, and 121.6
+  ps of clock slew on three `reg_clk` pins against 60 ps, in release 1.0 (T26 after its ECO passed);
+- electrical: 239 pins over the 320 ps slew limit at SS in release 1.0 (worst 622.3 ps on an ECO slew
+  buffer's input), 188 in T26 after its ECO;
+- the record: `runs/signoff.csv` holds the top's figures of T21, so the top's record check fails
+  until a whole run of its own is made with `--record` on the release layout (about 2.5 hours);
+- flat timing: setup -202.7 ps, hold -1.7 / -19.2 ps and port-register skew 78.1 / 67.5 ps at SS /
+  FF on release 1.0 with both levels' parasitics stitched (the write relays' payload registers late);
+- the clock-tree targets of the closure plan are only partly met: the top's mean insertion is 844.0
+  ps at SS (T21's tree 955 ps), and the spread of its registers is 148 ps (777.4 to 925.5 ps);
 - the spine's height (214 um) rests on a wire count; the segment scan, table buffers and histograms
   have no region (design review R14).
-
-Passed on the routed T21 at its whole sign-off inside `make signoff`: size, placement, bench, design,
-equiv, structure, coverage, grid, crossings, gatesim, rtl, macros, mutants, power, parasitics,
-corners, lvs (traced, the kit has no LVS deck), ir (1.29%), drc, constrained, exceptions, sdc,
-routing, levels and goals. The project's own checks on T21 and S11: four-state reset, scan shift
-through all chains, SLVT share 3.2% and 0.4%, idle power 14.6% and the IR split (1.71% of 3%) pass;
-flat timing fails.
 
 The mutant run once stopped with "Text file busy" while starting a bench run of its own, and passed
 when run again with nothing changed. This is noted here because CI may show it.
