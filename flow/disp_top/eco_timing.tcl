@@ -190,7 +190,10 @@ step_done "slew repair"
 # Clock pins over the 60 ps clock slew limit. In routed T26 four reg_clk
 # registers of the register bridge hung at the far end of a long wire behind
 # a repair buffer (120 ps at TT). A clock buffer at their centre takes them
-# from that net.
+# from that net. Slow pins far apart get a buffer a group: in the release
+# layout one buffer at the centre of the west reset synchronizer and the
+# bridge's request_level, 166 um apart, left request_level 110 um of wire
+# (121.6 ps at TT).
 set clock_slew_limit 55.0
 set slow_clock_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -203,19 +206,39 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   dict lappend slow_clock_nets [[$iterm getNet] getName] $iterm
 }
+set clock_group_span [expr { 20 * $micron }]
 set clock_slew_buffers 0
 dict for {net_name loads} $slow_clock_nets {
-  set sum_x 0
-  set sum_y 0
+  set groups {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if { abs($x - $first_x) + abs($y - $first_y) <= $clock_group_span } {
+        lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $iterm]]
+    }
   }
-  set count [llength $loads]
-  clock_cell BUFx4f_ASAP7_75t_R [$block findNet $net_name] $loads \
-    [expr { $sum_x / $count }] [expr { $sum_y / $count }] clock_slew
-  incr clock_slew_buffers
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    clock_cell BUFx4f_ASAP7_75t_R [$block findNet $net_name] $members \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }] clock_slew
+    incr clock_slew_buffers
+  }
 }
 puts "eco_timing: $clock_slew_buffers clock buffers for clock pins over $clock_slew_limit ps of slew"
 
