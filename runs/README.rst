@@ -512,5 +512,5 @@ Records, by title: *Bank partition through placement* (B0 to B4), *Bank partitio
 G3), *Bank partition routed and signed off once* (F4, S1 and the ECO), *Bank closure to sign-off* (C5
 to S10 and S12), *Top level through placement* (T1 to T9), *Top clock tree* (T10 to T16), *Top
 routed* (T12, T19 and T21 routed, S11 with T21), *Top global routes of T17, T18 and T20, and the top
-grid*, *Top, Revision 1* (trials T21-ck to T32, T26 routed and its ECO), *Release 1.0 run*, *Own
+grid*, *Top, Revision 1* (trials T21-ck to T33, T26 routed and its ECO), *Release 1.0 run*, *Own
 checks before the top is routed*, *Protocol models* and *Bench, coverage and mutants on the RTL*.

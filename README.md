@@ -180,7 +180,9 @@ Open, each with its figure in `signoff/pending`:
   buffer) and -1.7 ps at SS on a scan path, in release 1.0; the ECO's hold cells are placed before
   the new route, which then lengthens or shortens the paths they were sized for;
 - the top's clocks: 9 of 2,954 port registers up to 50.9 ps from the mean against 44.4 ps, and 121.6
-  ps of clock slew on three `reg_clk` pins against 60 ps, in release 1.0 (T26 after its ECO passed);
+  ps of clock slew on three `reg_clk` pins against 60 ps, in release 1.0 (T26 after its ECO passed).
+  The slew comes from one ECO clock-slew buffer placed at the centre of pins 166 um apart; the ECO
+  script now gives each group within 20 um its own buffer (edit-only trial T33, not yet routed);
 - electrical: 239 pins over the 320 ps slew limit at SS in release 1.0 (worst 622.3 ps on an ECO slew
   buffer's input), 188 in T26 after its ECO;
 - the record: `runs/signoff.csv` holds the top's figures of T21, so the top's record check fails
