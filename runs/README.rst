@@ -506,6 +506,15 @@ typical-only views and are estimates.
      -
      -
      -
+   * - T33
+     - top
+     - ECO edit session alone on release 1.0's base database with the clock-slew buffers by group (commit addbb75); nothing written
+     - -131.4 before the new nets' parasitics
+     -
+     - +2.8 (SS), +1.0 (FF) before parasitics
+     -
+     -
+     -
 
 
 Records, by title: *Bank partition through placement* (B0 to B4), *Bank partition clock tree* (C1 to
