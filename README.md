@@ -117,7 +117,8 @@ command `signoff`, which is the project's sign-off and is not part of this repos
 `make ci` passed from a clean clone with an empty HOME at commits dff6d9e, ac32737, c84b646 and
 92e2a25 (every check passed, the lock check being N/A in a clone, which holds no locked limits, about
 20 minutes each); on c84b646 coverage was 99.2% of lines and 98.0% of branches and mutants 30 of 30
-and 18 of 20. CI ran `.ci/run` on a clean clone with an empty HOME on 8fed4cd in 19 minutes.
+and 18 of 20. `.ci/run` passed on a clean clone with an empty HOME on 8fed4cd (19 minutes) and on
+6101970 (24 minutes, beside the release's `--release` sign-off).
 Each flow stage keeps a list of its inputs' digests, by name within the checkout, and runs again
 only when their content changes, so a checkout at another path reuses the stages. `build/` is where
 every result goes. It is never committed.
