@@ -135,8 +135,25 @@ are those of the flow's final report on the ECO database:
        drc, exceptions, constrained, sdc, power (434.8 mW at TT, 100% annotated), lvs, ir (1.285% /
        1.283% of 2%), routing (0 violations, 4,016.7 mm, 1,793,403 vias), levels, goals
 
-``signoff run signoff/disp_top.toml --release`` in the release clone, after the run above: started at
-07:45 (see the last section).
+``signoff run signoff/disp_top.toml --release`` in the release clone, after the run above, from 07:45
+to 09:46 (its routing check 7,276 s), with the same figures:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.19266 ns (at least 0), u_registers.inject_fields[21]$_SDFF_PN0_/QN
+                      to u_bank0/inject_bit1[7]; 1145 of 63076 endpoints miss, by 62.77 ns in all
+                      fail hold/func/FF: -0.019207 ns (at least 0), u_segment_scan.clipped[40]$_DFF_P_/QN to
+                      u_segment_table.g_buffer[1].buffer_clipped[40]$_DFF_P_/D; 7 of 63031 endpoints miss
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.050932 ns (at most 0.0444), 9 of 2954 port registers over
+                      fail slew/func/TT: 121.58 ps (at most 60), u_reg_bridge.request_level$_SDFFE_PN0P_/CLK
+   FAIL  electrical   fail slew/func/SS: 239 pins over; worst eco_slew_453/A 0.6223 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 7276 s
+   FAIL  record       6 of 17 items passed, 0 s
+   SIGNOFF FAIL disp_top (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+     not applicable: frozen, antenna, rebuilt, faults
+
+In a release run an item on the pending list fails instead of standing open, so slack, clocks and
+electrical are failures here. Release 1.0 is therefore declared not signed off.
 
 Own checks
 ----------

@@ -24,7 +24,7 @@ clean clone of that commit with an empty build folder, from 2026-12-26 18:21 to 
 | level | whole sign-off in `make signoff` | `signoff run ... --release` |
 |---|---|---|
 | bank `disp_bank` | SIGNOFF PASS, 29 checks (setup +3.3 ps, hold +7.8 ps) | SIGNOFF PASS, 29 checks |
-| top `disp_top` | SIGNOFF FAIL: 26 checks pass; slack, clocks and electrical open; record fails | see the run record (started 07:45, under way when this was written) |
+| top `disp_top` | SIGNOFF FAIL: 26 checks pass; slack, clocks and electrical open; record fails | SIGNOFF FAIL: 26 checks pass; slack, clocks, electrical and record fail, with the same figures |
 
 The bank partition is signed off. The top is not: setup misses by 192.7 ps at SS on 1,145 of 63,076
 endpoints (TNS -62.8 ns), hold by 19.2 ps at FF on 7 endpoints of its own logic, 9 of 2,954 port
