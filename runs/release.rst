@@ -215,8 +215,10 @@ figures and picture.
 Duration
 --------
 
-The run was stopped twice, at 21:40 and at about 04:50, and each time started again with the same
-command from its finished stages, which make found by their inputs' digests. It ran 18:21 to 21:40,
+The run was stopped twice, at 21:40 and at about 04:50, and each time started again from its
+finished stages, which make found by their inputs' digests: the first time with the same command, the
+second time with ``make -j1 top-views`` and then ``make -j2 -k signoff``, so that the views' sessions
+did not share the machine's memory with the sign-off runs. It ran 18:21 to 21:40,
 21:59 to about 04:50 and 05:10 to 07:43, about 12 h 40 min in all. The bank took 2 h 12 min to its
 sign-off (1 h 21 min of it paused), the top from its floorplan to the ECO database's final report
 about 7 h 55 min, and the views, own checks and the top's sign-off the last 2 h 33 min.
