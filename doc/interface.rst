@@ -216,13 +216,14 @@ The phases follow each other in this order:
    a new block, and a strip beat starts another strip of the same block. Lane 1's beats of the new
    phase wait until lane 0's first beat has made that choice.
 
-The first strip of a block is accepted only after the block's segment scan, which takes a few cycles
-after both lanes have sent their 64th routing beat. The scan waits while the segment-table buffer of
-the block's parity (even or odd block number since reset) still serves an earlier block, which is
-while a half holds a strip of that block and in the three cycles after one that accepts a table read
-of it. A block's routing does not wait for the buffer, so the lanes wait at the block's first strip
-beat. A strip is also accepted only when a half is free. The lanes wait in these cases with ready
-low, and nothing is lost.
+A block's first strip beat is taken at the port only after the block's segment scan has loaded its
+table, and until then the lanes hold ready low. The scan takes a few cycles after both lanes have sent
+their 64th routing beat. It waits while the segment-table buffer of the block's parity (even or odd
+block number since reset) still serves an earlier block, which is while a half holds a strip of that
+block and in the three cycles after one that accepts a table read of it. A block's routing does not
+wait for the buffer, so the lanes wait at the block's first strip beat. A strip is also ranked only
+when a half is FREE: while no half is FREE, the rank unit waits at the strip's first token, and each
+lane takes up to four beats of the strip before its ready falls. In both cases nothing is lost.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -277,6 +278,7 @@ The reader drains halves one at a time, in strip order. ``rd_req_ready`` is high
 next in strip order holds its complete strip (state READ), and is 0 during reset. Both halves can be
 in READ at once, the second waiting for the first one's release. A request is accepted in a cycle
 where ``rd_req_valid`` and ``rd_req_ready`` are both high. The reader can send one request a cycle.
+Until a request is accepted, the reader may withdraw it or change its op and row.
 
 A half lands once every write of its strip has reached memory, and ``rd_req_ready`` can rise for it in
 the cycle after. The specification's landing rule gives that cycle exactly. If the rank unit takes the
@@ -399,8 +401,10 @@ The register port uses a four-phase request and acknowledge on ``reg_clk``:
 
 1. The outside raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all
    four stable until ``reg_ack`` rises.
-2. The design performs the access exactly once and raises ``reg_ack``. After a read, ``reg_rdata``
-   holds the value while ``reg_ack`` is high. After a write, ``reg_rdata`` is not specified.
+2. The design performs the access exactly once and raises ``reg_ack``. The access is made in one
+   ``clk`` cycle between the ``reg_clk`` edge that first samples ``reg_req`` high and the ``reg_clk``
+   edge at which ``reg_ack`` rises. After a read, ``reg_rdata`` holds the value while ``reg_ack`` is
+   high. After a write, ``reg_rdata`` is not specified.
 3. The outside drops ``reg_req``.
 4. The design drops ``reg_ack``. The outside waits for ``reg_ack`` to be 0 before the next request.
 
@@ -480,13 +484,14 @@ a reset clears it. It must never be set.
 
 ECC_INJECT makes the chosen bank flip bits of its next memory write, after both codes have been
 computed, so that the reader sees the error. Writing the register with bit 0 set arms the bank. Bit 0
-then clears by itself, and the other fields read back as written. A data injection flips bit0 (and
-bit1 when bit 5 is set) of the 288-bit data code word, in which bits 0 to 255 are the data and bit
-256 + 8k + j is check bit j of word k. An index above 287 flips nothing. A map injection flips bits of
-the 64-bit map word, with the index taken modulo 64. Equal indices flip one bit. Whether the row then
-reads as corrected or uncorrectable follows from the code word rule above: for example bits 3 and 70
-of the data are in different words and give a corrected row, while bits 3 and 40 give an
-uncorrectable one.
+always reads as 0, and the other fields read back as written. An arming keeps the fields written with
+it. A later write with bit 0 clear changes only what the register reads back. A data injection flips
+bit0 (and bit1 when bit 5 is set) of the 288-bit data code word, in which bits 0 to 255 are the data
+and bit 256 + 8k + j is check bit j of word k. An index above 287 flips nothing. A map injection flips
+bits of the 64-bit map word, with the index taken modulo 64. Equal indices, and map indices that are
+equal after the modulo, flip one bit. Whether the row then reads as corrected or uncorrectable follows
+from the code word rule above: for example bits 3 and 70 of the data are in different words and give
+a corrected row, while bits 3 and 40 give an uncorrectable one.
 
 Resets
 ------
@@ -517,8 +522,11 @@ after the pin changes. A port never accepts a transfer while the logic behind it
      - As for each alone. Either may be released first once both have been low together for 20 ns.
        This is also the rule at power-up.
 
+Resets that overlap for less than 20 ns, each at least its own minimum, act as each alone.
+
 Inside the core, every register takes the reset at the fourth ``clk`` edge after the first edge that
 samples ``rst_n`` low, and leaves it at the fourth edge after the first edge that samples it high.
+``laneL_ready`` falls one edge earlier, at the third.
 The ready outputs are therefore 0 from at most 6 cycles after ``rst_n`` falls until at least 4 cycles
 after it rises. A transfer accepted after ``rst_n`` falls and before ready drops is lost with the
 reset. With the lanes idle, ``laneL_ready`` is high again within 8 cycles after ``rst_n`` rises.
@@ -571,9 +579,10 @@ The testbench measures two figures at the ports, from the workload run.
    * - strip_cycles
      - 80
      - For each block, the cycles from the lane handshake of its first strip's first beat to the cycle
-       in which ``rd_req_ready`` rises for the half that holds its last strip, with the reader always
-       ready. The figure is the sum over blocks divided by the number of strips, on uniform random
-       top-2 routing with at least 4 blocks of 8 strips.
+       in which ``rd_req_ready`` rises for the half that holds its last strip, with a reader that
+       drains each half with a table read, rows 0 to 63 and the release, one request in every cycle
+       in which ``rd_req_ready`` is high. The figure is the sum over blocks divided by the number of
+       strips, on uniform random top-2 routing with at least 4 blocks of 8 strips.
    * - read_latency
      - 7
      - Cycles from a request's acceptance to its response, 7 by design, for every bank.
@@ -603,8 +612,10 @@ the order is free.
      - Lane 0 decides, and lane 1's beat is handled in that phase and counted as an error.
    * - A strip starts while no half is FREE, or a block's first strip starts while its table buffer
        still serves an earlier block.
-     - The lanes wait with ready low at the strip's first beat. The block's routing is taken in
-       either case.
+     - While no half is FREE, the rank unit waits at the strip's first token, and each lane takes up
+       to four beats of the strip before its ready falls. A block's first strip beat is taken at the
+       port only after the block's scan has loaded its table, and until then the lanes hold ready
+       low. The block's routing is taken in either case.
    * - A table read is followed by the release of its half, one or more cycles later, while the next
        block of the same parity has sent its routing.
      - The table read returns the released half's table. The next block's table is written after

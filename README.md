@@ -23,19 +23,21 @@ clean clone of that commit with an empty build folder, from 2026-12-26 18:21 to 
 
 | level | whole sign-off in `make signoff` | `signoff run ... --release` |
 |---|---|---|
-| bank `disp_bank` | SIGNOFF PASS, 29 checks (setup +3.3 ps, hold +7.8 ps) | SIGNOFF PASS, 29 checks |
+| bank `disp_bank` | SIGNOFF PASS, 29 checks (setup +3.3 ps, hold +7.8 ps, estimates) | SIGNOFF PASS, 29 checks |
 | top `disp_top` | SIGNOFF FAIL: 26 checks pass; slack, clocks and electrical open; record fails | SIGNOFF FAIL: 26 checks pass; slack, clocks, electrical and record fail, with the same figures |
 
-The bank partition is signed off. The top is not: setup misses by 192.7 ps at SS on 1,145 of 63,076
-endpoints (TNS -62.8 ns), hold by 19.2 ps at FF on 7 endpoints of its own logic, 9 of 2,954 port
-registers stand up to 50.9 ps from the clock's mean against R6's 44.4 ps, three `reg_clk` pins see
-121.6 ps of clock slew against 60 ps, and 239 pins exceed the 320 ps slew limit. The record check
-fails because `runs/signoff.csv` still holds the top's figures of run T21, before Revision 1. Every
-other check of the top passes, among them routing (no violation), DRC, LVS (traced), IR (1.285% of
-2%), power, the 24 gate-level runs (read latency 7 cycles for every bank), equivalence, coverage and
-mutants. The project's own scan-shift simulation passes through all 31 top chains and the banks'
-(52,321 scan flops) and the idle ratio is 13.9%; flat timing fails (setup -202.7 ps, port-register
-skew 78.1 ps).
+The memories have only a typical timing view, derated by 10%, so the setup, hold and port-register
+skew figures in this README, the bank's and the top's (which times the banks through views built on
+them), are estimates. The bank partition is signed off, and its timing through the memories is an
+estimate. The top is not: setup misses by 192.7 ps at SS on 1,145 of 63,076 endpoints (TNS -62.8
+ns), hold by 19.2 ps at FF on 7 endpoints of its own logic, 9 of 2,954 port registers stand up to
+50.9 ps from the clock's mean against R6's 44.4 ps, three `reg_clk` pins see 121.6 ps of clock slew
+against 60 ps, and 239 pins exceed the 320 ps slew limit. The record check fails because
+`runs/signoff.csv` still holds the top's figures of run T21, before Revision 1. Every other check of
+the top passes, among them routing (no violation), DRC, LVS (traced), IR (1.285% of 2%), power, the
+24 gate-level runs (read latency 7 cycles for every bank), equivalence, coverage and mutants. The
+project's own scan-shift simulation passes through all 31 top chains and the banks' (52,321 scan
+flops) and the idle ratio is 13.9%; flat timing fails (setup -202.7 ps, port-register skew 78.1 ps).
 
 The best routed top so far is trial T26 after its ECO (commit 70fd1e0 for the layout): at sign-off
 setup -134.3 ps at SS on 436 endpoints (TNS -6.1 ns), hold -26.5 ps at FF on one scan path, clocks
@@ -69,9 +71,9 @@ release's layout lost against T26.
 | cells of the top's own logic (estimate) | about 60,000 (corrected from 19,000) | 69,896 synthesized, 115,571 placed and routed with the tree, repair and ECO cells; 220,840 logic cells over both levels | release (top) |
 | partition utilization at start | 53% | 53.1% | bank runs B4 and F4, `check_floorplan` |
 | partition die area | 11,500 to 12,100 um2 | 11,816.1 um2 | release (bank), as S12 |
-| setup at SS, 888 ps, with OCV | 0 | bank: +3.3 ps; top: -192.7 ps on 1,145 endpoints (TNS -62.8 ns), met at TT and FF; best routed top T26 after its ECO -134.3 ps on 436 endpoints; T21 (before Revision 1) -467.1 ps | release sign-off; T26 ECO and T21 sign-off |
-| hold at SS and FF | 0 | bank: +20.0 ps SS, +7.8 ps FF; top: -1.7 ps SS (4 endpoints), -19.2 ps FF (7 endpoints); T26 after its ECO -26.5 ps FF on one scan path | release sign-off; T26 ECO sign-off |
-| port-register skew (R6) | 44.4 ps | bank: 17.5 / 14.1 / 14.8 ps at SS / TT / FF; top: 50.9 ps at SS, 9 of 2,954 over (48.1 and 45.7 ps at TT and FF, 6 over); T26 after its ECO all within 36.0 ps | release sign-off; T26 ECO sign-off |
+| setup at SS, 888 ps, with OCV (estimate) | 0 | bank: +3.3 ps; top: -192.7 ps on 1,145 endpoints (TNS -62.8 ns), met at TT and FF; best routed top T26 after its ECO -134.3 ps on 436 endpoints; T21 (before Revision 1) -467.1 ps | release sign-off; T26 ECO and T21 sign-off |
+| hold at SS and FF (estimate) | 0 | bank: +20.0 ps SS, +7.8 ps FF; top: -1.7 ps SS (4 endpoints), -19.2 ps FF (7 endpoints); T26 after its ECO -26.5 ps FF on one scan path | release sign-off; T26 ECO sign-off |
+| port-register skew (R6) (estimate) | 44.4 ps | bank: 17.5 / 14.1 / 14.8 ps at SS / TT / FF; top: 50.9 ps at SS, 9 of 2,954 over (48.1 and 45.7 ps at TT and FF, 6 over); T26 after its ECO all within 36.0 ps | release sign-off; T26 ECO sign-off |
 | clock-pin slew at TT | 60 ps | bank: 50.9 ps; top: 121.6 ps on 3 `reg_clk` pins of the register bridge, all `clk` pins within | release sign-off |
 | slew at every pin | 320 ps | bank: met; top: 239 pins over at SS (worst 622.3 ps, on ECO slew buffers' inputs); T26 after its ECO 188 pins | release sign-off; T26 ECO |
 | SLVT share | at most 28% | bank 0.4%, top 5.4% (6,287 of 115,571 standard cells) | release, `scripts/slvt_share.tcl` |
@@ -160,7 +162,7 @@ Closed in this state:
 - the protocol models, the write pipeline model with the write relay (474,601 states),
 - the full RTL of Revision 1 at full size, the twelve bench runs, coverage and mutants in CI,
 - the bank partition from RTL to GDS and its ECO, signed off (SIGNOFF PASS in run S12 and in release
-  1.0, with and without `--release`),
+  1.0, with and without `--release`), its timing through the memories an estimate,
 - release 1.0's `make -j3 -k signoff` from a clean checkout, end to end: both levels to GDS and views,
   both whole sign-off runs, the project's own checks and the IR split,
 - the hand-off folder built by `make handoff` from the release build (24 files, assembled GDS
@@ -168,7 +170,7 @@ Closed in this state:
 - the scan shift through every chain of a Revision 1 top (release 1.0, 52,321 scan flops),
 - stage stamps by content, so that another checkout path reuses the stages.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (the timing figures are estimates):
 
 - the top's setup: -192.7 ps at SS on 1,145 endpoints in release 1.0 (TNS -62.8 ns), led by the
   injection fields into `u_bank0` through an ECO slew buffer beside the bank pin, then the rank
